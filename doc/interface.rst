@@ -610,13 +610,12 @@ The trigger crosses from ``hclk`` to ``clk`` in a few clocks, so S is not fixed
 at the ports. To know reference block 0 exactly, hold ``sc_in_valid`` low from
 the ``TRIGGER`` write until ``CORE_STATUS.CORE_BUSY`` reads 1, and again from
 the end of each capture until ``ITER_DONE`` is seen. The first valid sample after
-each such gap is then reference block 0. With ``sc_in_valid`` held high instead,
-reference block 0 of every later iteration is the sample taken one clock after
-the first sample that uses the new taps.
+each such gap is then reference block 0.
 
-The new active taps of a swap at edge S take effect at one sample, the same for
-all eight streams, and no later than the sample taken at edge S. Every sample is
-computed with one tap set, never a mix of two.
+The active taps of a swap made at edge W take effect at one sample, the same for
+all eight streams, and no later than the sample taken at edge W. Samples taken
+a few clocks before W may already use them. Every sample is computed with one
+tap set, never a mix of two.
 
 Where requests meet
 ===================

@@ -1,0 +1,818 @@
+========================
+ABOMEY-IQP specification
+========================
+
+ABOMEY-IQP is the transmit IQ-imbalance and skew precompensator of one quarter
+of the coherent DSP. It takes eight subcarrier streams from the pulse shaper,
+adds to each a short widely linear filter of the conjugate of its mirror
+subcarrier, and passes the result to the synthesis filter bank. A loopback
+path captures what the optical front end sends back, splits it into bands and
+adapts the filter taps by indirect learning. The block also carries the receive
+DSP's 512-bit sample bus across its outline.
+
+The design is one flat ASAP7 level, ``abomey_iqp``, which is both the top
+module and the sign-off level. It runs at 1.0 GHz with six ``fakeram_256x128``
+SRAMs and about 51,000 placed cells. Because there is no hierarchy of hardened
+levels, flat timing across a hierarchy does not apply, and the whole IR-drop
+limit belongs to this level.
+
+What you see at the ports and registers, and the outcome wherever requests
+meet, is given in the ABOMEY-IQP interface. This document gives the function,
+the arithmetic, the timing plan, the clocking and the floorplan.
+
+Units
+=====
+
+Every unit is one module in one file. SRAMs, clock gates and synchronizers sit
+behind the wrappers listed here. The cell counts are the plan for
+``TAPS`` = 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 8 30 14
+
+   * - Unit
+     - Modules
+     - Clock
+     - Job
+     - Planned cells
+   * - Pre-filter array
+     - ``iqp_prefilter``, ``iqp_prefilter_lane``
+     - ``clk``
+     - Eight lanes, each adding ``TAPS`` products of the mirror's conjugate
+     - 13,000
+   * - Pass-through
+     - ``iqp_passthrough``
+     - ``clk``
+     - 512-bit bus plus valid, two flops
+     - 1,100
+   * - Capture
+     - ``iqp_capture``, ``iqp_sram_256x128``
+     - ``clk``
+     - Alignment, write and read-back of six SRAMs
+     - 3,500
+   * - Channelizer
+     - ``iqp_channelizer``
+     - ``clk``
+     - 8-point DFT, one block per clock
+     - 3,500
+   * - Adaptation engine
+     - ``iqp_adapt``
+     - ``clk``
+     - Sums, normalized update, run control
+     - 26,000
+   * - Tap store
+     - ``iqp_taps``
+     - ``clk``
+     - Shadow and active taps, swap, core-side registers
+     - 1,200
+   * - Control
+     - ``iqp_ahb_regs``
+     - ``hclk``
+     - AHB-Lite slave, register file, interrupt
+     - 1,200
+   * - Domain crossing
+     - ``iqp_cdc_handshake``, ``iqp_sync``
+     - both
+     - Commands, events and core-side accesses between the domains
+     - 300
+   * - Infrastructure
+     - ``iqp_clock_gate``, ``iqp_reset_sync``
+     - both
+     - Clock gate and reset synchronizer wrappers
+     - 400
+
+The units add to about 50,000 synthesized cells. Clock tree, hold and repair
+buffers take the placed count past 51,000.
+
+Taps per lane
+=============
+
+``TAPS`` is the only parameter of ``abomey_iqp``. It sets the taps per lane and
+scales the pre-filter, the correlators and the tap store. Tap 0 corrects a flat
+image across a subcarrier, and each further tap corrects one more order of
+in-band skew slope. Throughput is eight complex samples per clock whatever its
+value.
+
+The plan is ``TAPS`` = 2. The value is fixed after the first synthesis at full
+size, as the one of 1, 2 or 3 whose placed cell count comes nearest 51,000.
+Each tap per lane moves the count by about 12,000 cells. No other parameter
+exists, and the hardened block is never built with an override.
+
+Arithmetic conventions
+======================
+
+All values are two's complement integers. ``rne(v)`` rounds a rational ``v`` to
+the nearest integer, ties to even. ``sat(v, lo, hi)`` clamps ``v`` to
+``[lo, hi]``. ``satN`` clamps to the N-bit signed range. Complex values are
+written ``a + ib`` with ``a`` the I and ``b`` the Q component. Stream k has
+mirror m = 7 - k throughout.
+
+Pre-filter
+==========
+
+A tap ``w = (wr + i wi) 2^-9`` has 8-bit signed ``wr`` and ``wi``. For every
+valid sample n of stream k, lane k computes exactly
+
+.. code-block:: text
+
+   acc_re = 512 xr_k[n] + sum over t < TAPS of ( wr_t xr_m[n-t] + wi_t xi_m[n-t] )
+   acc_im = 512 xi_k[n] + sum over t < TAPS of ( wi_t xr_m[n-t] - wr_t xi_m[n-t] )
+   out_re = sat10( rne(acc_re / 128) )
+   out_im = sat10( rne(acc_im / 128) )
+
+which is ``2^9 x_k + sum of w_t conj(x_m[n-t])`` scaled to the 10-bit output,
+whose LSB is a quarter of the input LSB. Lane k uses its own taps and the
+samples of stream m. ``x_m[n-t]`` is the t-th previous valid sample of stream
+m, because the mirror delay line advances only on valid samples.
+
+The sum fits 19 bits signed for ``TAPS`` up to 3 (at most 65,536 + 3 x 32,768 in
+magnitude), so the carry-propagate adder is 19 bits wide and only the final
+step saturates. With every tap zero the output is exactly four times the input
+and never saturates.
+
+The delay line carries no reset. An output that uses delay line entries older
+than the first valid sample after a core reset is undefined. Every tap is zero
+after a core reset, so this can only happen when you load taps with ``SWAP``
+before ``TAPS`` - 1 valid samples have passed.
+
+Pipeline
+--------
+
+The latency from ``sc_in`` to ``iq_out`` is exactly seven clocks for every
+stream, which leaves no stage to spare, so each stage must close on its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 60 30
+
+   * - Stage
+     - Work
+     - Placement
+   * - P1
+     - Input register, also the reference tap for the capture
+     - West pins
+   * - P2
+     - Mirror exchange, delay line, one register copy per consumer group
+     - Between the two lanes of a pair
+   * - P3
+     - Booth partial products of all 2 ``TAPS`` products and the input term
+     - Lane
+   * - P4
+     - Carry-save compression to two rows
+     - Lane
+   * - P5
+     - Carry-propagate add, 19-bit result
+     - Lane
+   * - P6
+     - Round and saturate
+     - Lane
+   * - P7
+     - Output register
+     - East pins
+
+The coefficients are held Booth-recoded, reloaded when new active taps arrive,
+so the multipliers see only the data operand on their critical path. A swap
+changes the taps used by all lanes at one sample, and all ``TAPS`` products of
+a sample use one tap set. The valid bit travels with the data through the same
+seven registers.
+
+No pre-filter flop may drive more than 24 loads after routing. Each bit of a
+mirror sample drives about eight Booth selectors per product and feeds two
+products per tap, which gives about 16 loads per tap. The mirror samples and the
+recoded coefficients are therefore replicated per consumer group, about one
+copy per tap of each lane.
+
+Pass-through
+============
+
+``pt_in_data`` and ``pt_in_valid`` pass through exactly two flops on ``clk``.
+The first column stands at the west edge and the second at the east edge, so
+each stage has a full clock for its share of the crossing. The valid flops
+reset with the core and the data flops carry no reset. The pass-through is in
+this block's netlist and timing.
+
+Capture
+=======
+
+An iteration captures 768 consecutive reference blocks (the P1 register, 128
+bits) into SRAMs R0 to R2, and 768 loopback blocks (the ``lb_in`` register LB1,
+128 bits) into L0 to L2. Loopback block n is the word that LB1 takes
+``OFFSET`` clocks after P1 takes reference block n. Bank b (SRAMs Rb and Lb)
+holds blocks 256b to 256b + 255 at address n mod 256.
+
+Read-back of bank b starts when both of its halves are written, while bank
+b + 1 is being written, so no SRAM is read and written in the same clock. Reads
+run n = 0 to 767 in order, one per clock. Each SRAM output is registered next to
+its macro, because the 218 ps access leaves too little of the clock for the wire
+to the adaptation band. The bank multiplexer, the channelizer, the multipliers
+and the accumulators follow.
+
+While ``scan_en`` is 1 every SRAM's ``ce_in`` is forced low. The exact capture
+windows and the handling of a valid drop are given in the ABOMEY-IQP
+interface, section Capture timing.
+
+Channelizer
+===========
+
+The channelizer splits each read-back loopback block into eight bands, one
+block per clock, with an 8-point decimation-in-frequency DFT. Its input is the
+eight composite samples ``s_j`` of a block (j = 0 to 7 in time order). Every
+stage halves its result, and the bands are
+
+.. code-block:: text
+
+   X_k = (1/8) sum over j of s_j exp(-2 pi i j k / 8)
+
+up to the rounding of each stage. Here ``h(v) = rne(v / 2)`` and
+``q(v) = rne(v / 256)``. The twiddle ``cos(pi/4)`` is 91 with seven fraction
+bits, and the factors 1 and ``-i`` are wiring.
+
+.. code-block:: text
+
+   Stage 1, for j = 0 to 3 with d = s_j - s_{j+4}
+      u_j   = h(s_j + s_{j+4})
+      u_4   = h(d)                                   for j = 0
+      u_5   = q(91 (dr + di)) + i q(91 (di - dr))    for j = 1
+      u_6   = h(di) + i h(-dr)                       for j = 2
+      u_7   = q(91 (di - dr)) + i q(-91 (dr + di))   for j = 3
+
+   Stage 2, for each half b = 0 or 4, and i = 0 or 1, with d = u_{b+i} - u_{b+i+2}
+      v_{b+i} = h(u_{b+i} + u_{b+i+2})
+      v_{b+2} = h(d)                                 for i = 0
+      v_{b+3} = h(di) + i h(-dr)                     for i = 1
+
+   Stage 3, for b = 0, 2, 4, 6
+      y_b     = h(v_b + v_{b+1})
+      y_{b+1} = h(v_b - v_{b+1})
+
+   Output
+      X_k = y_{r(k)}, where r reverses the three bits of k
+
+Every stage and band is 9 bits signed, and nothing saturates. Eight bits are
+not enough, because the block (127, 0), (127, 127), (0, 127), (-128, 127),
+(-128, 0), (-128, -128), (0, -128), (127, -128) gives a band of 155 after the
+twiddles, and ``s_0`` = 127 with ``s_4`` = -128 gives 127.5 in the first stage,
+which rounds to 128. A wrapped band would flip the sign of the update.
+
+Correlation sums
+================
+
+A loopback band holds ``G_k (x_k + (w + h) conj(x_m))``, where ``G_k`` is the
+loop's complex gain and ``h`` the front end's image. Correlating the band with
+the mirror reference alone cannot settle the taps, because the band's own term
+``G_k x_k x_m`` is as large as a 13 LSB tap error in every iteration, and a loop
+phase beyond 90 degrees turns the update into growth. For band k, tap t and
+blocks n = 2 to 767 the engine therefore accumulates four sums, each as exact
+40-bit I and Q values. With 9-bit bands and 8-bit references none of them comes
+near overflow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Sum
+     - Definition
+     - Purpose
+   * - C_kt
+     - sum of ``X_k[n] x_m[n-t]``
+     - Correlation of the band with the mirror reference
+   * - B_kt
+     - sum of ``x_k[n] x_m[n-t]``
+     - The band's own term, from the reference alone
+   * - D_k
+     - sum of ``X_k[n] conj(x_k[n])``
+     - Loop gain and phase, ``G_k = D_k / P_k``
+   * - P_k
+     - sum of ``xr_k[n]^2 + xi_k[n]^2``
+     - Reference power
+
+The products carry no conjugate except in ``D_k``. The sums start at block 2 so
+that ``x_m[n-t]`` lies inside the capture for every ``t`` < 3.
+
+Tap update
+==========
+
+Shadow taps hold 15 bits signed per component with LSB 2^-16, which is seven
+fraction bits below the active tap's LSB of 2^-9. Their range is -16384 to
+16383. When the core accepts a trigger, every shadow tap is set to 128 times its
+active tap.
+
+After the sums of an iteration are complete, a shared serial unit forms, for
+each band and tap,
+
+.. code-block:: text
+
+   E_kt = (C_kt - G_k B_kt) / (G_k P_m),   G_k = D_k / P_k
+
+the remaining image of tap t in real units, and subtracts ``2^-STEP E_kt`` from
+the shadow tap, so the loop gain is exactly 2^-STEP. It works on 16-bit
+mantissas with exponents, and must give exactly the results of the procedure
+below, written in Python integer arithmetic. The hardware may order the work
+freely. Right shifts are arithmetic (floor).
+
+.. code-block:: python
+
+   def bits(v):                      # magnitude bits, sign excluded
+       return v.bit_length() if v >= 0 else (~v).bit_length()
+
+   def norm(values):                 # 16-bit signed mantissas, common exponent
+       s = max(0, max(bits(v) for v in values) - 15)
+       return [v >> s for v in values], s
+
+   def round_shift(r, s):            # r >= 0
+       if s >= 0:
+           return min(r << s, 32768)
+       return rne(r / 2**-s)
+
+   for k in range(8):
+       m = 7 - k
+       if not (P[k] >= 16384 and P[m] >= 16384
+               and 32 * max(abs(D[k].re), abs(D[k].im)) >= P[k]):
+           LOW_SIGNAL[k] = 1         # lane k's shadow taps are kept
+           continue
+       LOW_SIGNAL[k] = 0
+       [p], ep = norm([P[k]])
+       [pm], epm = norm([P[m]])
+       [dr, di], ed = norm([D[k].re, D[k].im])
+       [v], ev = norm([dr * dr + di * di])
+       ev += 2 * ed
+       [w], ew = norm([v * pm])
+       ew += ev + epm
+       for t in range(TAPS):
+           [cr, ci], ec = norm([C[k][t].re, C[k][t].im])
+           [br, bi], eb = norm([B[k][t].re, B[k][t].im])
+           ar, ai, ea = cr * p, ci * p, ec + ep
+           gr, gi, eg = dr * br - di * bi, dr * bi + di * br, ed + eb
+           e = max(ea, eg)
+           nr = (ar >> (e - ea)) - (gr >> (e - eg))
+           ni = (ai >> (e - ea)) - (gi >> (e - eg))
+           [nr, ni], en = norm([nr, ni])
+           en += e
+           ur, ui = nr * dr + ni * di, ni * dr - nr * di
+           [ur, ui], eu = norm([ur, ui])
+           eu += en + ed
+           sh = 16 - STEP + eu - ew
+           for c, x in (("re", ur), ("im", ui)):
+               q = round_shift((abs(x) << 16) // w, sh - 16)
+               if x < 0:
+                   q = -q
+               shadow[k][t][c] = sat(shadow[k][t][c] - q, -16384, 16383)
+
+The numerator is ``C_kt P_k - D_k B_kt`` and the denominator
+``|D_k|^2 P_m``, so ``q`` is ``rne(2^(16-STEP) E_kt)`` in shadow LSBs. The
+conditions on ``P_k``, ``P_m`` and ``D_k`` guarantee ``w`` >= 16384, so the
+division is always defined.
+
+The three thresholds keep a band from being driven by noise. A band is
+skipped, and its ``LOW_SIGNAL`` bit set, when either stream of the pair has less
+than 16384 of power over the 766 summed blocks (about 4.6 LSB rms), or when the
+loop gain of the band is below 1/32 in both components. Without them a dark
+loopback or an unused subcarrier gives a near-zero denominator and drives the
+taps to saturation.
+
+The seven fraction bits let the smallest step still move a tap. With integer
+shadow taps the correction ``rne(2^(9-STEP) E)`` is zero once the error is below
+2^(STEP-1) tap LSBs, so at ``STEP`` = 7 a tap that is 64 LSB from its target
+never moves. With seven fraction bits the correction is ``rne(2^(7-STEP) e)``
+shadow LSBs for an error of ``e`` tap LSBs, which is nonzero down to half a tap
+LSB at every ``STEP``.
+
+After all bands are updated, the swap loads every active tap at once, between
+two samples:
+
+.. code-block:: text
+
+   active = sat( rne(shadow / 128), -128, 127 )    per component, every lane and tap
+
+``SWAP`` outside a run applies the same rounding.
+
+Iteration schedule
+==================
+
+Clocks are counted from reference block 0 (clock 0) at ``OFFSET`` = 63, the
+longest case. Reference capture ends at clock 767 and loopback capture at
+767 + ``OFFSET``. Bank b is complete at 256b + 255 + ``OFFSET``, and its reads
+follow without a gap, so the last read is issued at 1,023 + ``OFFSET``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Step
+     - Clock at ``OFFSET`` = 63
+   * - Reference capture, blocks 0 to 767
+     - 0 to 767
+   * - Loopback capture
+     - 63 to 830
+   * - Read-back, bank 0
+     - 319 to 574
+   * - Read-back, bank 1
+     - 575 to 830
+   * - Read-back, bank 2
+     - 831 to 1,086
+   * - Last accumulate
+     - about 1,110
+   * - Normalized update, 8 bands of ``TAPS`` taps
+     - about 1,110 to 1,640
+   * - Swap
+     - at most 1,650
+
+The budget from reference block 0 to the swap is 1,650 clocks. The requirement
+is at most 1,700 clocks from the trigger to the swap, and the other 50 clocks
+cover the trigger's crossing into the core and the wait for the first valid
+sample. The next iteration starts in the clock after the swap, so with valid
+data held high an iteration also lasts at most 1,650 clocks from swap to swap.
+The update has about 540 clocks. It needs 16 ``TAPS`` divisions with quotients
+of up to 18 bits (32 divisions at ``TAPS`` = 2), so one shared divider must
+produce two quotient bits per clock.
+
+Control and run
+===============
+
+``iqp_ahb_regs`` holds the register file on ``hclk``. The run settings
+(``OFFSET``, ``STEP``, ``ITERATIONS``) are held stable while a run is pending or
+active, and the core samples them when the synchronized trigger arrives. The
+core-side registers (``CORE_STATUS`` and the tap window) are decoded in
+``iqp_taps`` and reached through the handshake. The register map, the
+responses and the run rules are in the ABOMEY-IQP interface, sections
+Registers, Responses and Runs.
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 36 18 34
+
+   * - Clock
+     - Functional period
+     - Shift period
+     - Uncertainty (hold, setup)
+   * - ``clk``
+     - 1.0 ns
+     - 10 ns
+     - 8 ps, 30 ps
+   * - ``hclk``
+     - 2.5 ns, asynchronous to ``clk``
+     - 10 ns
+     - 8 ps, 75 ps
+
+There are two modes, each with its own SDC. In ``func`` both clocks run at their
+functional periods and ``scan_en`` is held at 0. In ``shift`` the tester drives
+both clock ports at 100 MHz, the SDC names the clocks ``clk`` and ``hclk`` again,
+and ``scan_en`` is 1. The functional port budgets apply in both modes, and the
+scan ports have 4.0 ns in and out in ``shift``.
+
+The block is full scan. After synthesis every flop is replaced by an ``SDFH``
+scan flop by the project's own script, because OpenROAD's ``scan_replace`` fails
+on ASAP7. There are 16 chains, each within one clock domain and balanced within
+it. ``scan_en`` drives the SE pin of every ``ICGx1_ASAP7_75t_*`` gate and forces
+every SRAM's ``ce_in`` low.
+
+Register groups with an enable are gated by Yosys ``clockgate`` through the
+``iqp_clock_gate`` wrapper. Datapath registers carry no reset. A control
+register that has both an enable and a reset takes the reset inside the enable,
+as ``if (en || rst) q <= rst ? '0 : d;``, so that the gate can still be
+inferred and the reset still reaches the flop. Every flop uses a synchronous
+reset or none, so every flop can be scanned.
+
+Resets and domain crossing
+==========================
+
+``rst_n`` resets the core domain. It is asynchronous and enters
+``iqp_reset_sync``, two flops with the raw reset on D, whose output ``rst`` is
+the core's active-high synchronous reset. ``hresetn`` resets the fabric domain.
+It is released on an ``hclk`` edge, as AHB-Lite requires, so it is used
+directly as the fabric's synchronous reset and is timed with the AHB budget.
+The slave then leaves reset on the same edge as its master. Each reset also
+reaches the other domain through a two-flop synchronizer. A reset lasts at
+least three ``hclk`` periods with both clocks running, so that the synchronizer
+in each domain is certain to see the other domain's reset.
+
+A core reset alone clears the pipeline valids, the taps, the run and the sums,
+and raises no event. A fabric reset alone clears the register file, the pending
+interrupts and the handshake state, while the pre-filter and pass-through run
+on with their current taps and an active iteration finishes with its swap.
+What each reset does at the ports is given in the ABOMEY-IQP interface, section
+Resets.
+
+``iqp_cdc_handshake`` owns every crossing, and ``iqp_sync`` is its two-flop
+synchronizer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Direction
+     - Signal
+     - Scheme
+   * - fabric to core
+     - trigger, stop, swap
+     - Toggles, synchronized and edge-detected in the core
+   * - fabric to core
+     - ``OFFSET``, ``STEP``, ``ITERATIONS``
+     - Held data, qualified by the synchronized trigger
+   * - fabric to core
+     - core-side access request
+     - Toggle with a holding register (address, write, data)
+   * - fabric to core
+     - fabric in reset
+     - Level
+   * - core to fabric
+     - access acknowledge
+     - Toggle with a holding register (read data, error)
+   * - core to fabric
+     - ``ITER_DONE``, ``RUN_DONE``, ``CAPTURE_ERROR``
+     - Toggles
+   * - core to fabric
+     - core busy, core in reset, link up
+     - Levels
+
+The holding registers carry no reset and change only while no request is
+outstanding, which an assertion in the RTL checks from request to
+acknowledge. A fabric reset between the core's synchronized request and its use
+of the holding registers therefore cannot tear a tap write. Each side resets
+its own toggles on its own reset or on the synchronized reset of the other
+side, so either reset clears both ends of the handshake. The fabric starts a
+core-side access only while the synchronized link-up level is 1. It otherwise
+waits, or answers ERROR when the core is in reset, and a pending access ends
+with ERROR when the fabric sees the core reset. The fabric's event edge
+detectors reload their last-seen value without flagging an event while either
+domain is in reset, so no reset ever raises an interrupt.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is a rectangle 1.6 times as tall as it is wide, sized so that cells
+and macros fill 54% of it at the floorplan. It is fixed at RTL freeze from the
+measured area and never grows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Quantity
+     - Value
+   * - Standard cells, 51,000 at about 0.149 um2
+     - 7,600 um2
+   * - SRAMs, 6 x 16.72 um x 84.0 um
+     - 8,427 um2
+   * - Core area at 54% utilization, 16,027 / 0.54
+     - 29,680 um2
+   * - Width, sqrt(29,680 / 1.6)
+     - 136 um
+   * - Height, 1.6 x width
+     - 218 um
+
+Bands
+-----
+
+The die is divided into four bands, from north to south. The heights follow
+from the pass-through's tracks, the cell area of each band and the SRAM height.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 44 30
+
+   * - Band
+     - Height
+     - Contents
+     - Basis
+   * - Control
+     - 28 um
+     - AHB slave, register file, handshakes, reset synchronizers, the
+       pass-through's two flop columns at the west and east edges
+     - 513 pass-through nets on half the M4 and M6 tracks
+   * - Pre-filter
+     - 32 um
+     - Eight lanes running west to east
+     - 13,000 cells (1,950 um2) at 45%
+   * - Adaptation
+     - 72 um
+     - Channelizer, correlators, accumulators, update unit, tap store
+     - 30,700 cells (4,600 um2) at 47%
+   * - SRAM
+     - 86 um
+     - Six SRAMs, three channels, 2 um keep-out above the macros
+     - 84 um macro height
+
+The pass-through needs 513 east-west nets across the control band. Split as 293
+on M4 (48 nm pitch) and 220 on M6 (64 nm pitch), each on every second track,
+they need 293 x 0.096 = 28.1 um and 220 x 0.128 = 28.2 um, which sets the band
+at 28 um. The mirror exchange then runs north-south only inside the pre-filter
+band and never crosses the pass-through.
+
+The ``sc_in`` and ``iq_out`` pins are ordered by pair, (0,7), (1,6), (2,5),
+(3,4), so the two lanes of a pair are neighbours and the exchange between them
+is short. Taps go north from the tap store to the pre-filter, and the SRAM
+reads go north from the channels to the adaptation band.
+
+SRAM band
+---------
+
+The six SRAMs stand upright along the south edge in three mirrored pairs, one
+pair per bank (Rb with Lb). In each pair the west SRAM is mirrored about its
+vertical axis (MY), so that the pin edges of both face a shared channel. The
+pairs stand back to back. The six macros take 6 x 16.72 = 100.3 um of the
+136 um width, which leaves (136 - 100.3) / 3 = 11.9 um for each of the three
+channels. A channel holds its two SRAMs' write and read registers and their
+hold buffers, about 520 um2 of cells over 3 x 11.9 x 84 = 3,000 um2 in all. The
+``lb_in`` pins enter the south edge through the channels, about 43 to a
+channel.
+
+The SRAMs' 50 ps hold requirement is met partly by useful skew. Their clock
+pins are taken off the register tree before CTS and joined to it early, so that
+they are clocked about 50 ps ahead of the flops that write them. At the fast
+corner this skew shrinks to about 29 ps, so hold buffers are still needed in
+the channels.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 16 24
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layers
+   * - West
+     - ``sc_in_*`` (pre-filter band), ``pt_in_*`` (control band)
+     - 642
+     - M4, M6
+   * - East
+     - ``iq_out_*`` (pre-filter band), ``pt_out_*`` (control band)
+     - 674
+     - M4, M6
+   * - South
+     - ``lb_in_*``, in the three channels
+     - 129
+     - M5, M7
+   * - North
+     - ``ahb_*``, ``irq``, ``hresetn``, ``clk``, ``hclk``, ``rst_n``, ``scan_*``
+     - 124
+     - M5, M7
+
+Signals route on M1 to M7 only.
+
+Power grid
+----------
+
+The grid uses the M1 and M2 followpins of the standard-cell rows, with straps on
+M8 and M9 and via stacks down to the rails and to the SRAMs' M4 supply
+stripes. The ``VDD`` and ``VSS`` pins are the M9 straps. Every channel gets its
+own M9 strap of each net, and the stacks to the SRAM stripes are no more than
+about 60 um apart.
+
+The static IR drop must stay within 3% of the supply on each rail, which is
+21 mV at the typical 0.7 V. Each SRAM is taken as 4 mW. The block is one level,
+so the whole 3% belongs to it.
+
+Cells
+-----
+
+SLVT cells may make up at most 32% of the cells, and LVT is unrestricted. P4 at
+``TAPS`` = 3 needs LVT or faster. The RVT INVBUF library is loaded in every flow
+session only to model the port drivers, with its cells marked dont_use.
+
+Verification
+============
+
+The specification and a bit-exact Python model come before the RTL. The
+self-checking testbench is written from this specification and the ABOMEY-IQP
+interface, reads vectors that the model generates, and keeps every run under
+40 seconds on RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - What it applies and checks
+   * - workload
+     - Sustained random traffic on all eight streams and the pass-through, with
+       the loopback closed and a run active. Every output is compared with the
+       model, and the run gives the activity for power.
+   * - converge
+     - All eight streams random and fresh in every iteration, the verification
+       loopback with ``DELAY`` = 56 (``OFFSET`` = 63), a sub-clock delay with
+       r odd and a loop phase beyond 90 degrees. Every tap component stays
+       within one LSB of the model's settled value over the last 10
+       iterations.
+   * - prefilter
+     - Random taps loaded with ``SWAP``, saturation at both ends, valid gaps,
+       and swaps under traffic with no mixed tap set.
+   * - adapt
+     - Bit-exact channelizer and update against the model for single
+       iterations. It includes the full-scale blocks for bins 1, 3, 5 and 7,
+       the alternating block for bin 4, ``STEP`` = 7 with a tap 64 LSB from its
+       target, and a shadow write without ``SWAP`` before a trigger.
+   * - tone
+     - A tone on stream 1 and random data on stream 6, with a front-end image
+       on band 6 only. Lane 6's taps settle at the model's value, lane 1's stay
+       within one LSB of zero, and the silent bands are flagged
+       ``LOW_SIGNAL``.
+   * - abort
+     - ``STOP`` before and during a capture, and valid drops inside and
+       outside both capture windows.
+   * - offset
+     - Several loop delays with the matching ``OFFSET``, including 0, 20 and 56
+       clocks.
+   * - core reset
+     - ``rst_n`` alone in mid-traffic and mid-run, then an access in the first
+       cycle after it ends. Taps read zero, the output is four times the input,
+       and no event is raised.
+   * - fabric reset
+     - ``hresetn`` alone in mid-traffic and mid-run. The iteration finishes
+       without an event, a ``TRIGGER`` while it finishes gets ERROR, and an
+       ``OFFSET`` write in the first cycle after the reset is read back.
+   * - AHB errors
+     - Every ERROR case of the response table, ``IRQ_STATUS`` clears racing an
+       event, and commands written back to back.
+   * - low signal
+     - A dark loopback and an unused subcarrier. ``LOW_SIGNAL`` is set and
+       those lanes' taps are unchanged while the other bands adapt.
+   * - handshake phases
+     - Each reset alone at 16 phase offsets during a core-side write and read.
+       Only issued writes appear, reads return the true value with OKAY or end
+       with ERROR, and the next access completes.
+
+Verification loopback
+---------------------
+
+The model and the testbench close the loop through the same loopback, which is
+not part of the design. A case gives, for each stream k, a gain ``G_k``
+(complex, Q14 integers), images ``H_kt`` for t < 3 (complex, Q16 integers) and
+one ``DELAY`` in clocks from 0 to 56. ``y_k[n]`` is stream k of the n-th valid
+``iq_out`` sample (10-bit complex), and ``y_m[n-t]`` are earlier valid outputs of
+the mirror stream, taken as zero before the first. Then, in exact integer
+complex arithmetic,
+
+.. code-block:: text
+
+   a_k[n]  = 2^16 y_k[n] + sum over t < 3 of H_kt conj(y_m[n-t])
+   z_k[n]  = G_k a_k[n]
+   c_j[n]  = sum over k of z_k[n] T[(j k) mod 8]          for j = 0 to 7
+   lb_j[n] = sat8( rne(c_j[n] / 2^46) )                  per component
+
+   T = (16384, 0), (11585, 11585), (0, 16384), (-11585, 11585),
+       (-16384, 0), (-11585, -11585), (0, -16384), (11585, -11585)
+
+``lb_j[n]`` is composite sample j of the ``lb_in`` word for output n. It is
+presented ``DELAY`` clocks after ``iq_out`` presents output n, and
+``lb_in_valid`` follows ``iq_out_valid`` with the same delay. The matching
+``OFFSET`` is therefore 7 + ``DELAY``. A loop delay of r/8 of a clock is modelled
+by the factor ``exp(-2 pi i (k - 3.5) r / 8)`` inside ``G_k``, since the
+loopback receiver aligns its blocks and only a whole-clock delay reaches
+``OFFSET``. The settled tap of lane k is about ``-H_kt / 128`` tap LSBs. The
+testbench checks the taps against the model's own closed-loop result, within
+one LSB.
+
+Figures
+-------
+
+The testbench prints these lines, which the sign-off limits name with the
+prefix ``bench_``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 12 40 16
+
+   * - Line
+     - Run
+     - Meaning
+     - Limit
+   * - ``FIGURE samples_per_clock``
+     - workload
+     - Output samples per clock over the sustained window
+     - at least 8
+   * - ``FIGURE latency_cycles``
+     - workload
+     - ``sc_in`` to ``iq_out`` latency, the same for every stream
+     - at most 7
+   * - ``FIGURE iteration_cycles``
+     - converge
+     - Longest iteration in ``clk`` cycles at ``OFFSET`` = 63, from the
+       ``TRIGGER`` write to the first swap and from each swap to the next
+     - at most 1,700
+   * - ``FIGURE converge_cycles``
+     - converge
+     - ``clk`` cycles from the ``TRIGGER`` write until every tap stays within
+       one LSB of the model's settled value
+     - at most 40,000
+
+The testbench sees a swap at the ports as the first ``iq_out`` sample computed
+with the new taps, seven clocks after it enters. That sample can enter slightly
+before the clock of the swap, so the figure can read a clock or two short, which
+the 50-clock margin covers.
+
+The project's own scripts measure what the sign-off command does not: the
+pre-filter fanout, the SLVT share, utilization, pin sides, macro orientation,
+routing layers, a chain flush through all 16 chains in ``shift``, a four-state
+reset simulation in Icarus in which no control output is unknown after reset,
+and the skew of the port registers.
