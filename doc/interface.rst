@@ -296,11 +296,11 @@ Registers
 =========
 
 The slave decodes ``ahb_haddr[11:0]`` and accepts only 32-bit aligned
-transfers. Registers marked *fabric* live in the ``hclk`` domain and answer
-without wait states. Registers marked *core* live in the ``clk`` domain and are
-reached through a request and acknowledge handshake, so the slave holds
-``ahb_hreadyout`` low until the core answers. Every register and field resets
-to 0.
+transfers. Registers marked *fabric* live in the ``hclk`` domain. Registers
+marked *core* live in the ``clk`` domain and are reached through a request and
+acknowledge handshake, so the slave holds ``ahb_hreadyout`` low until the core
+answers. Every register and field resets to 0, the fabric registers with
+``hresetn`` and the core registers with ``rst_n``.
 
 .. list-table::
    :header-rows: 1
@@ -538,7 +538,8 @@ transfers receive a zero-wait OKAY.
        sees the core reset
      - ERROR
      - none
-   * - Core-side access after a fabric reset, before the link is up again
+   * - Core-side access while ``CORE_RESET`` is 0 but the link between the
+       domains is not yet up, as just after either reset
      - wait states
      - completes normally
    * - Any read of a mapped register
@@ -602,9 +603,10 @@ or one clock after the previous iteration's swap. Counted at the ports:
 ``sc_in_valid`` must be high at every edge from T0 to T0 + 767, and
 ``lb_in_valid`` at every edge from T0 + ``OFFSET`` to T0 + ``OFFSET`` + 767.
 Outside these windows either valid may drop without effect on the run. If
-either drops inside its window, the capture is discarded: there is no update and
-no swap, the shadow and active taps keep their values, ``CAPTURE_ERROR`` is set
-in ``STATUS`` and ``IRQ_STATUS``, and the run ends without ``RUN_DONE``.
+either drops inside its window, the capture is discarded. There is then no
+update and no swap, the shadow and active taps keep their values,
+``CAPTURE_ERROR`` is set in ``STATUS`` and ``IRQ_STATUS``, and the run ends
+without ``RUN_DONE``.
 
 The trigger crosses from ``hclk`` to ``clk`` in a few clocks, so S is not fixed
 at the ports. To know reference block 0 exactly, hold ``sc_in_valid`` low from

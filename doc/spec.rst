@@ -17,8 +17,7 @@ levels, flat timing across a hierarchy does not apply, and the whole IR-drop
 limit belongs to this level.
 
 What you see at the ports and registers, and the outcome wherever requests
-meet, is given in the ABOMEY-IQP interface. This document gives the function,
-the arithmetic, the timing plan, the clocking and the floorplan.
+meet, is given in the ABOMEY-IQP interface.
 
 Units
 =====
