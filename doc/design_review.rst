@@ -49,7 +49,7 @@ check that covers it.
        as an interface requirement that the model's loopback also follows.
      - tone run
    * - DR-4
-     - A full-scale block gives a band of 155 after the twiddles, and
+     - A full-scale block gives a band of 154 after the twiddles, and
        127 - (-128) halved gives 127.5, which rounds to 128. An 8-bit band wraps
        both and flips the update's sign.
      - Medium

@@ -250,7 +250,7 @@ bits, and the factors 1 and ``-i`` are wiring.
 
 Every stage and band is 9 bits signed, and nothing saturates. Eight bits are
 not enough, because the block (127, 0), (127, 127), (0, 127), (-128, 127),
-(-128, 0), (-128, -128), (0, -128), (127, -128) gives a band of 155 after the
+(-128, 0), (-128, -128), (0, -128), (127, -128) gives a band of 154 after the
 twiddles, and ``s_0`` = 127 with ``s_4`` = -128 gives 127.5 in the first stage,
 which rounds to 128. A wrapped band would flip the sign of the update.
 
@@ -319,10 +319,14 @@ freely. Right shifts are arithmetic (floor).
        s = max(0, max(bits(v) for v in values) - 15)
        return [v >> s for v in values], s
 
+   def rne_shift(v, s):              # v / 2**s, s > 0, ties to even
+       q, rest, half = v >> s, v & ((1 << s) - 1), 1 << (s - 1)
+       return q + (rest > half or (rest == half and q & 1 == 1))
+
    def round_shift(r, s):            # r >= 0
        if s >= 0:
            return min(r << s, 32768)
-       return rne(r / 2**-s)
+       return rne_shift(r, -s)
 
    for k in range(8):
        m = 7 - k
