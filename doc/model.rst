@@ -1,0 +1,219 @@
+Reference model
+===============
+
+The reference model is a bit-exact Python description of the pre-filter, the channelizer, the correlation
+sums, the normalized tap update and the swap, together with the verification loopback that closes the
+adaptation loop around them. It uses Python 3 and NumPy only. Every integer result of the design is
+computed exactly, so you can compare the RTL against it word for word. The closed loop and the studies
+built on it are not part of the design. They show that the update rule settles, and they give the
+testbench the settled taps that it checks.
+
+The model is split into three modules in ``model/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Contents
+   * - ``iqp_model.py``
+     - Pre-filter, channelizer, sums, update, swap and verification loopback (exact integers)
+   * - ``closed_loop.py``
+     - Stimulus, closed-loop iterations, fractional block misalignment and the settling measure
+   * - ``vectors.py``
+     - Writes every vector file in ``tests/cases/``
+
+Running the model
+-----------------
+
+You run the model from the repository root::
+
+    python3 model/run_all.py
+
+It checks the channelizer against a floating-point DFT, writes every vector file in ``tests/cases/`` and
+prints its progress as it goes. The output is deterministic because every random source has a fixed
+seed, so a clean run leaves ``git status`` unchanged. The command exits with a non-zero status if any
+check fails. ``python3 model/run_all.py --check`` writes the vectors to a scratch folder instead and
+fails if any committed file differs from them. Use it after you change the model.
+
+The channelizer's rounding keeps every band within 2 LSB of the exact DFT per component. Three
+rounding stages and the 91/128 twiddle account for the bound, and the check applies it to 100,000 random
+blocks and every full-scale block of the vector set.
+
+Vector files
+------------
+
+Every file is plain hexadecimal text that ``$readmemh`` reads directly. The first lines are ``//``
+comments that name the generator and restate the format. Data entries are numbered from the first data
+line. Signed fields are two's complement in the stated width, and a complex sample packs I in the low
+half and Q in the high half, as on the ports. The files are generated for TAPS = 1, 2 and 3, and the name
+carries the value (``_taps2``).
+
+Channelizer
+^^^^^^^^^^^
+
+``channelizer_blocks.hex`` holds one block per entry as 68 hex digits, ``{bands[143:0], block[127:0]}``.
+The block is packed like ``lb_in_data`` and the bands like ``out_bands`` of the channelizer (band k at
+``[18k+8:18k]`` for re and ``[18k+17:18k+9]`` for im). The set starts with the full-scale block that
+reaches X = 154 and its versions for bins 3, 5 and 7 at all eight starting phases. The alternating blocks
+for bin 4, constant blocks, impulses, edge values and random blocks follow.
+
+Pre-filter
+^^^^^^^^^^
+
+``prefilter_random_tapsN.hex`` holds one clock per entry as 73 hex digits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [291:290]
+     - Tap set in use (0 to 3)
+   * - [289]
+     - Check, 1 where the expected output is defined
+   * - [288]
+     - ``sc_in_valid``
+   * - [287:160]
+     - ``sc_in_data``
+   * - [159:0]
+     - Expected ``iq_out_data`` for this input, seen 7 clocks later
+
+``prefilter_coef_tapsN.hex`` holds the four tap sets, one ``active_taps`` word per entry (lane k, tap t
+at ``[(k*TAPS+t)*16 +: 16]``, wr in the low byte). Set 0 is random with many -128 taps, set 1 is every tap
+at -128, set 2 mixes the extreme and small values, and set 3 is all zero, which is the state after reset.
+Inputs are random over the full range, with some samples forced to -128 or 127, so the output saturates
+often.
+
+A new set starts after 16 clocks with ``sc_in_valid`` low, and the set field changes in the middle of
+that gap. You must load the new taps when the field changes. The samples of the old set have then left
+the pipeline, and the new taps are in place before the first sample that uses them. Check is 0 for the
+first TAPS-1 valid samples after reset because the mirror delay line has no reset value.
+
+Open-loop adaptation
+^^^^^^^^^^^^^^^^^^^^
+
+``adapt_openloop_CASE_tapsN.hex`` describes one iteration in 256-bit entries (64 hex digits):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entry
+     - Contents
+   * - 0
+     - [7:0] TAPS, [15:8] STEP, [23:16] OFFSET, [31:24] expected LOW_SIGNAL, [47:32] block count (768),
+       [63:48] first block entry (49)
+   * - 1 to 8
+     - Starting active taps of lanes 0 to 7, tap t at ``[32t +: 32]`` in the active tap read format
+   * - 9 to 16
+     - Expected shadow taps after the update, in the shadow tap read format
+   * - 17 to 24
+     - Expected active taps after the swap
+   * - 25 to 32
+     - Band k sums: [39:0] D.re, [79:40] D.im, [119:80] P
+   * - 33 to 40
+     - Band k: C_kt at ``[80t +: 80]``, re in the low 40 bits
+   * - 41 to 48
+     - Band k: B_kt in the same layout
+   * - 49 to 816
+     - Block n: [127:0] ``sc_in_data``, [255:128] ``lb_in_data``
+
+You load the starting taps through shadow writes (value times 128) and a SWAP, then trigger a run of one
+iteration with the file's STEP and OFFSET. Hold ``sc_in_valid`` low until the run has started, present
+the 768 reference blocks on consecutive clocks, and present loopback block n exactly OFFSET clocks after
+reference block n. The sums start at block 2 and read nothing captured before block 0, so no earlier
+samples are needed. Then compare LOW_SIGNAL, every shadow tap and every active tap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - STEP
+     - OFFSET
+     - Stimulus
+     - Expected LOW_SIGNAL
+   * - ``dr4``
+     - 0
+     - 0
+     - Random reference and looped-back blocks, a quarter of them replaced by full-scale channelizer blocks
+     - 0x00
+   * - ``random``
+     - 2
+     - 63
+     - Random reference, loopback through a random front end, random starting taps
+     - 0x00
+   * - ``dr3``
+     - 1
+     - 20
+     - Tone on stream 1, random stream 6, other streams zero, front-end image into band 6 only
+     - 0xBD
+   * - ``dr3alone``
+     - 1
+     - 20
+     - Tone on stream 1 alone, random starting taps
+     - 0xFF
+   * - ``dark``
+     - 0
+     - 5
+     - Random reference, loopback of plus or minus 1 LSB noise, random starting taps
+     - 0xFF
+   * - ``zero``
+     - 3
+     - 40
+     - Stream 3 zero, other streams random, random starting taps
+     - 0x18
+
+In ``dr3`` only lanes 1 and 6 can move because every other band has no reference power. Lane 6 takes the
+image of the tone. Lane 1 stays at zero in its active taps, while its shadow taps move by a fraction of
+an LSB. In ``dr3alone``, in ``dark`` and in the
+lanes flagged by ``zero`` the shadow and active taps must equal the starting taps.
+
+Closed-loop convergence
+^^^^^^^^^^^^^^^^^^^^^^^
+
+``converge_CASE_tapsN.hex`` gives the testbench a loop to close around the design and the taps that the
+model settled at. Its entries are 32-bit words:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Contents
+   * - 0 to 4
+     - TAPS, STEP, DELAY, OFFSET (DELAY + 7), ITERATIONS to run
+   * - 5, 6
+     - Iterations and clocks the model needed to settle (1,650 clocks per iteration)
+   * - 8 to 15
+     - G_k in Q14, [15:0] re and [31:16] im
+   * - 16 to 39
+     - H_kt in Q16 at word 16 + 3k + t, same layout
+   * - 40 to 47
+     - Stimulus of stream k: [7:0] kind (0 zero, 1 random, 2 tone), [15:8] amplitude (unsigned),
+       [31:16] tone frequency in cycles per 65,536 samples (signed)
+   * - 48 onward
+     - Settled active tap of lane k, tap t at word 48 + TAPS k + t, in the active tap read format
+
+A random stream draws I and Q independently and uniformly from [-amplitude, amplitude-1], fresh on every
+clock. A tone stream sends ``round(A cos(2 pi f n / 65536))`` and the matching sine, saturated to 8 bits,
+where n counts the stream's valid samples. You form ``lb_in`` from ``iq_out`` by the verification
+loopback below and delay it by DELAY clocks, with ``lb_in_valid`` following ``iq_out_valid``. Every tap
+component must then stay within 1 LSB of the settled value from the reported clock count on.
+
+Verification loopback
+---------------------
+
+The loopback models the optical front end and the loopback receiver in exact integers. For the n-th
+valid output y of stream k, with m = 7 - k and earlier outputs of stream m taken as zero before the
+first:
+
+.. code-block:: text
+
+   a_k[n]  = y_k[n] * 2^16 + sum over t < 3 of H_kt * conj(y_m[n-t])
+   z_k[n]  = a_k[n] * G_k
+   c_j[n]  = sum over k of z_k[n] * T[(j k) mod 8],   T[p] = round(2^14 exp(2 pi i p / 8))
+   lb_j[n] = sat8(rne(c_j[n] / 2^46))
+
+The table T is exactly (16384, 0), (11585, 11585), (0, 16384), (-11585, 11585) and its negatives. Band k
+of the loopback then carries stream k with gain G_k, and the image of stream m with H_kt. The taps that
+cancel the image are about -H_kt / 128 in tap LSB. A sub-clock loop delay of r/8 clock appears only as
+the phase exp(-2 pi i (k - 3.5) r / 8) inside G_k, because the loopback receiver must align blocks to
+the transmit block boundaries.
