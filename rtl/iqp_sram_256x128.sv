@@ -1,0 +1,40 @@
+// Capture SRAM wrapper
+
+module iqp_sram_256x128 (
+    input  logic         clk,
+    input  logic         scan_en,
+    input  logic         ce,
+    input  logic         we,
+    input  logic [7:0]   addr,
+    input  logic [127:0] wdata,
+    output logic [127:0] rdata
+);
+
+    logic         macro_ce;
+    logic [127:0] macro_rdata;
+    logic         read_done;
+
+    // Block the macro during scan shift
+    assign macro_ce = ce & ~scan_en;
+
+    fakeram_256x128 u_macro (
+        .rd_out  (macro_rdata),
+        .addr_in (addr),
+        .we_in   (we),
+        .wd_in   (wdata),
+        .clk     (clk),
+        .ce_in   (macro_ce)
+    );
+
+    // Register the read word beside the macro
+    always_ff @(posedge clk) begin
+        read_done <= macro_ce & ~we;
+    end
+
+    always_ff @(posedge clk) begin
+        if (read_done) begin
+            rdata <= macro_rdata;
+        end
+    end
+
+endmodule
