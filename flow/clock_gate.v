@@ -1,0 +1,10 @@
+// iqp_clock_gate to ASAP7 ICG
+
+module iqp_clock_gate (clk, enable, test_enable, gated_clk);
+  input clk;
+  input enable;
+  input test_enable;
+  output gated_clk;
+
+  ICGx1_ASAP7_75t_L gate (.CLK(clk), .ENA(enable), .SE(test_enable), .GCLK(gated_clk));
+endmodule

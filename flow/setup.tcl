@@ -1,0 +1,89 @@
+# OpenROAD session setup
+
+source $::env(FLOW_DIR)/libraries.tcl
+set build $::env(FLOW_BUILD)
+set reports $build/reports
+file mkdir $reports
+set_thread_count 8
+
+# Read views
+source $platform/liberty_suppressions.tcl
+# The stdcell Liberty goes first so that the session runs in ps and fF, the SDC's units.
+read_lef $tech_lef
+foreach lef $cell_lefs {
+    read_lef $lef
+}
+read_lef $macro_lef
+foreach lib $cell_libs {
+    read_liberty $lib
+}
+# The RVT buffers have no LEF on purpose, because they only model the port drivers.
+suppress_message ORD 2056
+read_liberty $driver_lib
+read_liberty $macro_lib
+
+# Keep cells out of repair
+proc keep_out_cells {} {
+    set_dont_use [concat $::dont_use [list *_ASAP7_75t_R]]
+}
+
+# Read database
+proc load_stage {name} {
+    read_db $::build/$name.odb
+    keep_out_cells
+}
+
+# Read constraints
+# The flow times func and leaves scan_en free, so that repair also covers the shift paths.
+proc load_constraints {} {
+    read_sdc $::env(FLOW_DIR)/../constraints/func.sdc
+    unset_case_analysis [get_ports scan_en]
+}
+
+# Set parasitics estimate
+# The platform's clock wire value is taken as M5, because its 51 ohm/um doubles the tree's insertion delay.
+proc set_parasitics {} {
+    source $::platform/setRC.tcl
+    set_wire_rc -clock -layer M5
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
+# Set routing layers
+proc set_layers {} {
+    set_routing_layers -signal M2-M7 -clock M4-M7
+}
+
+# Report stage timing and size
+proc report_stage_timing {stage} {
+    set file $::reports/${stage}_timing.txt
+    report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields {slew cap fanout} \
+        -digits 1 > $file
+    report_checks -path_delay min -group_path_count 3 -digits 1 >> $file
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+
+    set cells 0
+    set slvt 0
+    set area 0.0
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+            continue
+        }
+        incr cells
+        if {[string match *_SL [$master getName]]} {
+            incr slvt
+        }
+        set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    }
+    set metrics [open $::reports/$stage.metrics w]
+    puts $metrics "setup_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
+    puts $metrics "setup_tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]"
+    puts $metrics "hold_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
+    puts $metrics "cells $cells"
+    puts $metrics "cell_area_um2 [format %.1f $area]"
+    puts $metrics "slvt_pct [format %.1f [expr {100.0 * $slvt / max($cells, 1)}]]"
+    close $metrics
+    puts "$stage: [exec cat $::reports/$stage.metrics]"
+}
