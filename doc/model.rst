@@ -8,7 +8,7 @@ computed exactly, so you can compare the RTL against it word for word. The close
 built on it are not part of the design. They show that the update rule settles, and they give the
 testbench the settled taps that it checks.
 
-The model is split into three modules in ``model/``:
+The model is split into four modules in ``model/``:
 
 .. list-table::
    :header-rows: 1
@@ -21,6 +21,8 @@ The model is split into three modules in ``model/``:
      - Stimulus, closed-loop iterations, fractional block misalignment and the settling measure
    * - ``vectors.py``
      - Writes every vector file in ``tests/cases/``
+   * - ``studies.py``
+     - Closed-loop studies and their pass criteria
 
 Running the model
 -----------------
@@ -29,11 +31,23 @@ You run the model from the repository root::
 
     python3 model/run_all.py
 
-It checks the channelizer against a floating-point DFT, writes every vector file in ``tests/cases/`` and
-prints its progress as it goes. The output is deterministic because every random source has a fixed
-seed, so a clean run leaves ``git status`` unchanged. The command exits with a non-zero status if any
-check fails. ``python3 model/run_all.py --check`` writes the vectors to a scratch folder instead and
-fails if any committed file differs from them. Use it after you change the model.
+It checks the channelizer against a floating-point DFT, writes every vector file in ``tests/cases/``,
+runs the closed-loop studies below on four processes and prints its progress as it goes. A full run
+takes about two minutes. The output is deterministic because every random source has a fixed seed, so a
+clean run leaves ``git status`` unchanged. The command exits with a non-zero status if any check or
+study fails its criterion.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Option
+     - Effect
+   * - ``--check``
+     - Writes the vectors to a scratch folder and fails if any committed file differs from them
+   * - ``--no-studies``
+     - Skips the closed-loop studies (a few seconds)
+   * - ``--fault image-sign``
+     - Inverts the front-end image in the studies, which must then fail
 
 The channelizer's rounding keeps every band within 2 LSB of the exact DFT per component. Three
 rounding stages and the 91/128 twiddle account for the bound, and the check applies it to 100,000 random
@@ -161,11 +175,19 @@ samples are needed. Then compare LOW_SIGNAL, every shadow tap and every active t
      - 40
      - Stream 3 zero, other streams random, random starting taps
      - 0x18
+   * - ``step7``
+     - 7
+     - 10
+     - Random reference, a front end whose tap 0 (re) needs +64 in every lane, starting taps zero
+     - 0x00
 
 In ``dr3`` only lanes 1 and 6 can move because every other band has no reference power. Lane 6 takes the
 image of the tone. Lane 1 stays at zero in its active taps, while its shadow taps move by a fraction of
 an LSB. In ``dr3alone``, in ``dark`` and in the
-lanes flagged by ``zero`` the shadow and active taps must equal the starting taps.
+lanes flagged by ``zero`` the shadow and active taps must equal the starting taps. In ``step7`` the
+shadow taps move by about 64, half a tap LSB, which only the seven fraction bits can hold. Because the run
+start copies the active taps to the shadow taps, a shadow write without ``SWAP`` before the trigger must
+not change any expected value.
 
 Closed-loop convergence
 ^^^^^^^^^^^^^^^^^^^^^^^
@@ -192,6 +214,10 @@ model settled at. Its entries are 32-bit words:
    * - 48 onward
      - Settled active tap of lane k, tap t at word 48 + TAPS k + t, in the active tap read format
 
+The settled taps are the mean shadow taps of iterations 34 to 200 of the model's own loop, rounded to
+the nearest tap value. A long mean is used because a lane with no image to cancel (lane 1 of the tone
+case) wanders by up to half an LSB, and a single run would fix the wrong side of it.
+
 A random stream draws I and Q independently and uniformly from [-amplitude, amplitude-1], fresh on every
 clock. A tone stream sends ``round(A cos(2 pi f n / 65536))`` and the matching sine, saturated to 8 bits,
 where n counts the stream's valid samples. You form ``lb_in`` from ``iq_out`` by the verification
@@ -217,3 +243,196 @@ of the loopback then carries stream k with gain G_k, and the image of stream m w
 cancel the image are about -H_kt / 128 in tap LSB. A sub-clock loop delay of r/8 clock appears only as
 the phase exp(-2 pi i (k - 3.5) r / 8) inside G_k, because the loopback receiver must align blocks to
 the transmit block boundaries.
+
+Results
+-------
+
+Every study below runs the closed loop with fresh data in every iteration, the verification loopback
+aligned to the capture, and the taps starting at zero unless stated. A tap has settled when it stays
+within 1 LSB of its settled value from that iteration on, which is the testbench's criterion. The
+budget is 24 iterations (40,000 clocks at 1,650 clocks per iteration). The distance is that of the
+mean active tap over the last 10 iterations from the target, which is -H_kt/128 for random data and
+the image's projection on the tone for a tone reference, in tap LSB and for the worst tap component.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 8 8 12 12 14
+
+   * - Study
+     - Case
+     - TAPS
+     - STEP
+     - Settled after (iterations)
+     - Distance (LSB)
+     - Result
+   * - DR-1
+     - All streams random at amplitude 96
+     - 1, 2, 3
+     - 2
+     - 14, 14, 13
+     - 0.33 to 0.41
+     - pass
+   * - DR-1
+     - All streams random at full scale
+     - 1, 2, 3
+     - 2
+     - 14, 14, 14
+     - 0.97 to 1.13
+     - pass (within 2)
+   * - DR-2
+     - r = 0 to 7 at 0, 90, 180 and 270 degrees, 32 cases
+     - 1, 2, 3
+     - 2
+     - 23 at most, mostly 12 to 15
+     - 0.60 at most
+     - 96 of 96 pass
+   * - DR-3
+     - Tone on stream 1, random stream 6, image into band 6
+     - 1, 2, 3
+     - 2
+     - 11, 5, 2
+     - 0.15 to 0.31
+     - pass
+   * - DR-3
+     - Tone on stream 1 alone
+     - 1, 2, 3
+     - 2
+     - no lane moves
+     - 0
+     - pass
+   * - DR-4
+     - Full-scale tone on stream 1, tone on stream 6, bands up to 149
+     - 1, 2, 3
+     - 2
+     - 10, 5, 2
+     - 0.71 to 1.28
+     - pass (within 2)
+   * - Case 1
+     - Dark loopback (plus or minus 1 LSB noise)
+     - 1, 2, 3
+     - 0
+     - taps held, 0xFF flagged
+     - 0
+     - pass
+   * - Case 1
+     - Stream 3 zero, lanes 3 and 4 flagged and held
+     - 1, 2, 3
+     - 2
+     - 15, 14, 14
+     - 0.27 to 0.32
+     - pass
+   * - Case 2
+     - Tap 0 needs +64
+     - 1, 2, 3
+     - 0
+     - does not hold within 1 LSB
+     - 0.42 to 0.62
+     - pass (distance)
+   * - Case 2
+     - Tap 0 needs +64
+     - 1, 2, 3
+     - 3
+     - 30, 30, 30
+     - 0.20 to 0.40
+     - pass
+   * - Case 2
+     - Tap 0 needs +64
+     - 1, 2, 3
+     - 7
+     - 479, 480, 478
+     - 0.24 to 0.35
+     - pass
+   * - Case 5
+     - Block misalignment up to 0.02 composite sample, both signs
+     - 1, 2, 3
+     - 2
+     - 19 at most
+     - 0.56 at most
+     - pass
+
+The full-scale rows are judged within 2 LSB of the target. With full-scale random input about 2% of the pre-filter
+output components saturate, and the full-scale tone clips the loopback. The loop removes the image that
+actually reaches the loopback, so it settles up to 1.3 LSB beyond the linear target. This is the
+correct result for the design and the testbench compares against the model, not against the target.
+
+At STEP 0 the taps reach the true image on average but jitter by 2 to 3 LSB between iterations, so STEP
+0 cannot meet the settling criterion. STEP 1 has the same problem to a smaller degree. STEP 3 and above
+hold within 1 LSB but take 30 or more iterations for a 47 LSB image, so STEP 2 is the only value that
+meets both the criterion and the budget. Every converge case uses it.
+
+Testbench converge cases
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each ``converge_*`` file was checked by eight further runs of the model with other random data, judged
+against the taps in the file exactly as the testbench judges the design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - G_k
+     - Stimulus
+     - Worst settling, TAPS = 1, 2, 3
+   * - ``converge_random``
+     - 0.16 to 0.22, 157.5 degrees, r = 3
+     - All streams random at amplitude 96
+     - 23,100, 26,400 and 28,050 clocks
+   * - ``converge_tone``
+     - 0.5, 135 degrees, r = 5
+     - Tone on stream 1 (amplitude 100), stream 6 random at 96
+     - 18,150, 6,600 and 3,300 clocks
+   * - ``converge_fullscale``
+     - 1.41 on band 1, 1.0 elsewhere, 202.5 degrees, r = 1
+     - Tone on stream 1 at 127, tone on stream 6 at 32
+     - 16,500, 8,250 and 3,300 clocks
+
+Every case uses STEP 2 and DELAY 56 (OFFSET 63), so the same run also gives the iteration length at the
+largest offset. The images of ``converge_random`` reach 47 LSB.
+
+Block alignment
+^^^^^^^^^^^^^^^
+
+The misalignment study delays the composite loopback stream by a fraction of a composite sample with a
+windowed-sinc interpolator, so every loopback block takes part of its neighbour. The taps still average
+within 1 LSB of the target up to about 0.1 composite sample. The leakage adds noise to the edge bands 0
+and 7 first, and beyond 0.02 composite sample the taps no longer hold within 1 LSB inside the budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Misalignment (composite samples)
+     - Cases that settle
+     - Worst settling (iterations)
+     - Worst distance (LSB)
+   * - 0 to 0.02
+     - 15 of 15
+     - 19
+     - 0.56
+   * - 0.03
+     - 5 of 6
+     - 27
+     - 0.61
+   * - 0.05
+     - 2 of 6
+     - 31
+     - 1.06
+   * - 0.1
+     - 0 of 6
+     - never
+     - 1.19
+   * - 0.2
+     - 0 of 6
+     - never
+     - 2.44
+
+Each case is the worst of three random front ends. The loopback receiver must therefore align composite
+sample 0 of every ``lb_in`` word to a transmit block boundary within 0.02 composite sample, which is
+2.5 ps at the 1.0 GHz core clock.
+
+Checking the checks
+^^^^^^^^^^^^^^^^^^^
+
+``python3 model/run_all.py --fault image-sign`` runs every study with the sign of the front-end image
+inverted in the loopback, while the targets keep the true sign. The taps then settle about 2 H_kt/128
+away from the target, and the command reports 0 of 96 DR-2 cases, 0 of 9 testbench cases and 0 of 6
+DR-1 cases passing and exits with status 1. Only the cases in which no lane may move still pass.

@@ -152,3 +152,17 @@ def settle(active_history):
     settle_iteration = int(late[-1]) + 1 if late.size else 0
     stable = settle_iteration <= len(history) - STABLE_WINDOW
     return settled, settle_iteration, stable
+
+
+def settle_against(active_history, settled):
+    """Iterations after which every tap stays within 1 LSB of a given settled value."""
+    history = np.array(active_history)
+    outside = np.any(np.abs(history - settled) > 1, axis=tuple(range(1, history.ndim)))
+    late = np.nonzero(outside)[0]
+    return int(late[-1]) + 1 if late.size else 0
+
+
+def long_run_taps(shadow_history, start):
+    """Active taps nearest the mean shadow taps from iteration start on."""
+    mean = np.array(shadow_history[start:], dtype=np.float64).mean(axis=0) / 128
+    return np.clip(np.rint(mean), -128, 127).astype(np.int64)
