@@ -151,7 +151,7 @@ The adaptation works only when the loopback receiver meets these requirements.
   its image on bin 7 - k.
 * It aligns composite sample 0 of every ``lb_in`` word to the first composite
   sample of a transmit block, so that only a whole number of clocks of delay
-  remains.
+  remains. The misalignment left must stay within 0.02 of a composite sample.
 * The delay D from the filter bank taking a block to this block taking its
   loopback word lies between 0 and 56 clocks. Software sets ``OFFSET`` to
   7 + D.

@@ -281,7 +281,10 @@ Block alignment
    composite sample of a transmit block. Only a whole number of clocks of delay
    may remain between the transmit output and ``lb_in``, and ``OFFSET`` removes
    it. A delay of part of a clock makes every loopback word straddle two
-   transmit blocks, and the adaptation then settles on wrong taps.
+   transmit blocks, and the adaptation then settles on wrong taps. The
+   remaining misalignment must stay within 0.02 of a composite sample
+   (2.5 ps at 1.0 GHz). The reference model settles every case within 1 LSB
+   at that limit, and one case in six misses at 0.03 (see the model results).
 
 Continuity
    ``lb_in_valid`` must stay high for the 768 consecutive clocks in which a
