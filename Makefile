@@ -16,6 +16,7 @@ export ABC_PERIOD ?= 1000
 export GATE_MIN_FLOPS ?= 4
 export CORE_UTILIZATION ?= 0.54
 export PLACE_DENSITY ?= 0.68
+export SRAM_CLOCK_LEAD ?= 50
 
 YOSYS := yosys -c
 OPENROAD := openroad -exit -no_init -threads 8
@@ -64,7 +65,7 @@ $(B)/global_place.hash: $(B)/scan.hash FORCE
 $(B)/place.hash: $(B)/global_place.hash FORCE
 	@$(STAMP) $@ $< flow/place.tcl constraints/func.sdc $(COMMON)
 $(B)/cts.hash: $(B)/place.hash FORCE
-	@$(STAMP) $@ $< flow/cts.tcl constraints/func.sdc $(COMMON)
+	@$(STAMP) $@ $< flow/cts.tcl constraints/func.sdc $(COMMON) -- SRAM_CLOCK_LEAD=$(SRAM_CLOCK_LEAD)
 $(B)/route.hash: $(B)/cts.hash FORCE
 	@$(STAMP) $@ $< flow/route.tcl constraints/func.sdc $(COMMON)
 $(B)/finish.hash: $(B)/route.hash FORCE
@@ -93,7 +94,7 @@ $(B)/route.odb: | $(B)/cts.odb
 
 $(B)/final.gds: $(B)/finish.hash | $(B)/route.odb
 	$(OPENROAD) flow/finish.tcl > $(B)/finish.log 2>&1 || { tail -20 $(B)/finish.log; exit 1; }
-	klayout -zz -r flow/gds.py -rd def=$(B)/final.def -rd out=$@ > $(B)/gds.log 2>&1
+	klayout -zz -r flow/gds.py -rd def_file=$(B)/final.def -rd out=$@ > $(B)/gds.log 2>&1
 
 # Flow checks for CI
 ci-flow: $(B)/global_place.odb

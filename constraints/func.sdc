@@ -65,10 +65,18 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # Scan ports
-# The chains carry shift data only, which shift.sdc times at 100 MHz. In this mode scan_in is never captured and
-# scan_out is never sampled, so neither has a budget here.
-set_false_path -from [get_ports {scan_in[*]}]
-set_false_path -to [get_ports {scan_out[*]}]
+# The chains carry no data in this mode, but each scan port gets a zero budget on its chain's clock, so that no
+# endpoint is left unconstrained. Chains 0 to 14 hold the core flops and chain 15 the fabric flops.
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 15} {incr chain} {
+    lappend core_scan_in "scan_in\[$chain\]"
+    lappend core_scan_out "scan_out\[$chain\]"
+}
+set_input_delay {*}$core 0 [get_ports $core_scan_in]
+set_output_delay {*}$core 0 [get_ports $core_scan_out]
+set_input_delay {*}$fabric 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$fabric 0 [get_ports {scan_out[15]}]
 
 # Crossings between clk and hclk
 # Every crossing goes through the two-flop synchronizers and the held holding registers of iqp_cdc_handshake.

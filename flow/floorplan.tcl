@@ -26,10 +26,11 @@ puts [format "floorplan: cells %.1f um2, SRAMs %.1f um2" $cell_area $macro_area]
 
 # Size the outline
 # The die is exactly 1.6 times as tall as wide, and the core inside a fixed margin holds cells and SRAMs at the
-# starting utilization.
+# starting utilization. The margin is a whole number of rows and of M4 and M5 tracks, so that place_macro, which
+# puts the SRAM pins on track, leaves the SRAMs flush with the core edge.
 set utilization $::env(CORE_UTILIZATION)
 set ratio 1.6
-set margin 1.08
+set margin 2.16
 set site_width 0.054
 set row_height 0.27
 set core_area [expr {($cell_area + $macro_area) / $utilization}]

@@ -158,4 +158,5 @@ foreach inst [$block getInsts] {
     }
 }
 
+global_connect
 write_db $build/global_place.odb

@@ -2,18 +2,22 @@
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $::env(FLOW_BUILD)/lib
-set corner SS
-
 # Cells for mapping and placement
-set cell_libs {}
-foreach vt {L SL} {
-    foreach family {AO INVBUF OA SIMPLE SEQ} {
-        lappend cell_libs $lib_dir/asap7sc7p5t_${family}_${vt}VT_${corner}.lib
+proc corner_libs {corner} {
+    set libs {}
+    foreach vt {L SL} {
+        foreach family {AO INVBUF OA SIMPLE SEQ} {
+            lappend libs $::lib_dir/asap7sc7p5t_${family}_${vt}VT_${corner}.lib
+        }
     }
+    return $libs
 }
+set cell_libs [corner_libs SS]
 
 # Port driver only, never placed
-set driver_lib $lib_dir/asap7sc7p5t_INVBUF_RVT_${corner}.lib
+proc driver_lib {corner} {
+    return $::lib_dir/asap7sc7p5t_INVBUF_RVT_${corner}.lib
+}
 
 set macro_lib $platform/lib/NLDM/fakeram_256x128.lib
 

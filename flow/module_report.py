@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Synthesized cells and area per module"""
+"""Synthesized cells and area per unit and per module"""
 
 import json
 import re
@@ -11,39 +11,51 @@ def base_name(name):
 
 
 # Read statistics
-stat = json.load(open(sys.argv[1]))
-modules = stat["modules"]
+modules = {name.lstrip("\\"): stat for name, stat in json.load(open(sys.argv[1]))["modules"].items()}
 
 
-# Count instances of each module below the top
+def children(name):
+    return {cell: count for cell, count in modules[name].get("num_cells_by_type", {}).items() if cell in modules}
+
+
+def subtree(name):
+    cells = 0
+    for cell, count in modules[name].get("num_cells_by_type", {}).items():
+        cells += count * (subtree(cell)[0] if cell in modules else 1)
+    return cells, float(modules[name]["area"])
+
+
 top = next(name for name in modules if base_name(name) == "abomey_iqp")
-instances = {}
+
+# Report units below the top
+print(f"{'unit':28s} {'cells':>8s} {'area_um2':>10s}")
+own_cells, own_area = subtree(top)
+for child, count in sorted(children(top).items()):
+    cells, area = subtree(child)
+    own_cells -= count * cells
+    own_area -= count * area
+    print(f"{base_name(child):28s} {count * cells:8d} {count * area:10.1f}")
+print(f"{'abomey_iqp (own cells)':28s} {own_cells:8d} {own_area:10.1f}")
+print(f"{'total':28s} {subtree(top)[0]:8d} {subtree(top)[1]:10.1f}")
+print()
+
+# Report every module by name, summed over its instances
+rows = {}
 
 
 def walk(name, multiplier):
-    instances[name] = instances.get(name, 0) + multiplier
-    for cell_type, count in modules[name].get("num_cells_by_type", {}).items():
-        if cell_type in modules:
-            walk(cell_type, multiplier * count)
+    local_cells = sum(count for cell, count in modules[name].get("num_cells_by_type", {}).items() if cell not in modules)
+    local_area = float(modules[name]["area"]) - sum(count * float(modules[cell]["area"]) for cell, count in children(name).items())
+    row = rows.setdefault(base_name(name), [0, 0, 0.0])
+    row[0] += multiplier
+    row[1] += multiplier * local_cells
+    row[2] += multiplier * local_area
+    for cell, count in children(name).items():
+        walk(cell, multiplier * count)
 
 
 walk(top, 1)
-
-# Sum leaf cells and area by module name
-rows = {}
-for name, count in instances.items():
-    module = modules[name]
-    local_cells = sum(
-        number for cell_type, number in module.get("num_cells_by_type", {}).items() if cell_type not in modules
-    )
-    local_area = float(module.get("area", 0.0))
-    row = rows.setdefault(base_name(name), [0, 0, 0.0])
-    row[0] += count
-    row[1] += count * local_cells
-    row[2] += count * local_area
-
-print(f"{'module':28s} {'instances':>9s} {'cells':>8s} {'area_um2':>10s}")
+print(f"{'module (own cells)':28s} {'instances':>9s} {'cells':>8s} {'area_um2':>10s}")
 for name in sorted(rows, key=lambda key: -rows[key][1]):
     count, cells, area = rows[name]
     print(f"{name:28s} {count:9d} {cells:8d} {area:10.1f}")
-print(f"{'total':28s} {'':9s} {sum(row[1] for row in rows.values()):8d} {sum(row[2] for row in rows.values()):10.1f}")

@@ -23,4 +23,5 @@ check_placement -verbose
 # Report timing
 estimate_parasitics -placement
 report_stage_timing place
+global_connect
 write_db $build/place.odb

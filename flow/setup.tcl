@@ -6,21 +6,31 @@ set reports $build/reports
 file mkdir $reports
 set_thread_count 8
 
-# Read views
-source $platform/liberty_suppressions.tcl
-# The stdcell Liberty goes first so that the session runs in ps and fF, the SDC's units.
+# Read physical views
 read_lef $tech_lef
 foreach lef $cell_lefs {
     read_lef $lef
 }
 read_lef $macro_lef
-foreach lib $cell_libs {
-    read_liberty $lib
+
+# Read timing views
+# Stages from the clock tree on add the fast corner for hold. The stdcell Liberty of each corner goes first, so
+# the session runs in ps and fF like the SDC.
+source $platform/liberty_suppressions.tcl
+if {![info exists corners]} {
+    set corners {SS}
 }
-# The RVT buffers have no LEF on purpose, because they only model the port drivers.
-suppress_message ORD 2056
-read_liberty $driver_lib
-read_liberty $macro_lib
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
+}
+foreach corner $corners {
+    set corner_args [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    foreach lib [corner_libs $corner] {
+        read_liberty {*}$corner_args $lib
+    }
+    read_liberty {*}$corner_args [driver_lib $corner]
+    read_liberty {*}$corner_args $macro_lib
+}
 
 # Keep cells out of repair
 proc keep_out_cells {} {
