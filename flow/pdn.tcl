@@ -13,7 +13,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Find the first SRAM channel
 # The M9 straps repeat four times per SRAM pair, so each channel gets one VDD and one VSS strap placed
-# symmetrically about its centre line.
+# symmetrically about its centre line. The pitch is shorter than an SRAM is wide, so both nets also cross every
+# SRAM. Note that pdngen takes the strap offset at its centre line.
 set sram_boxes {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -32,9 +33,11 @@ set m9_width 1.6
 set m9_pitch [expr {round($pair_pitch / 4.0 * 1000) / 1000.0}]
 set m9_spacing [expr {floor(($m9_pitch / 2.0 - $m9_width) * 1000) / 1000.0 - 0.001}]
 set vdd_centre [expr {($channel_west + $channel_east) / 2.0 - $m9_pitch / 4.0}]
-set m9_offset [expr {$vdd_centre - $m9_width / 2.0 - $core_west}]
-while {$m9_offset >= $m9_pitch} {
-    set m9_offset [expr {$m9_offset - $m9_pitch}]
+set m9_offset [expr {$vdd_centre - $core_west}]
+set m9_first POWER
+while {$m9_offset - $m9_pitch / 2.0 >= $m9_width / 2.0} {
+    set m9_offset [expr {$m9_offset - $m9_pitch / 2.0}]
+    set m9_first [expr {$m9_first eq "POWER" ? "GROUND" : "POWER"}]
 }
 set m9_offset [expr {round($m9_offset * 1000) / 1000.0}]
 puts [format "pdn: M9 straps %.2f um wide, pitch %.3f um, offset %.3f um" $m9_width $m9_pitch $m9_offset]
@@ -44,7 +47,8 @@ puts [format "pdn: M9 straps %.2f um wide, pitch %.3f um, offset %.3f um" $m9_wi
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch -offset $m9_offset
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch -offset $m9_offset \
+    -starts_with $m9_first
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns 2
 
