@@ -96,9 +96,18 @@ foreach inst $macros {
 }
 puts [format "floorplan: SRAM channels %.3f um wide" $channel]
 
-# Cut rows at the SRAM halos
+# Keep cells out of the SRAM halos
+# Rows are cut for legalization, and a hard blockage over each halo keeps global placement out as well.
 set halo 1.08
 cut_rows -halo_width_x $halo -halo_width_y $halo
+set core_box [$block getCoreArea]
+foreach inst $macros {
+    set box [$inst getBBox]
+    set reach [expr {round($halo * $dbu)}]
+    set blockage [odb::dbBlockage_create $block [expr {max([$box xMin] - $reach, [$core_box xMin])}] \
+        [expr {max([$box yMin] - $reach, [$core_box yMin])}] [expr {min([$box xMax] + $reach, [$core_box xMax])}] \
+        [expr {min([$box yMax] + $reach, [$core_box yMax])}]]
+}
 
 # Pin tracks
 proc on_track {layer_name position} {

@@ -14,6 +14,7 @@ done
 # Hash the files and settings
 new=$(
     for file in "${files[@]}"; do
+        [ -f "$file" ] || { echo "stamp: $file is missing" >&2; exit 1; }
         printf '%s ' "$file"
         sha256sum < "$file"
     done

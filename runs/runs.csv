@@ -2,3 +2,5 @@ run,stage,taps,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 001,synth,2,,,,,,27585,139326,first synthesis of the complete RTL; area includes the six SRAMs at their Liberty area (8260)
 001,synth,1,,,,,,21256,93672,same RTL with TAPS = 1 in a scratch build
 001,synth,3,,,,,,33991,186464,same RTL with TAPS = 3 in a scratch build
+002,place,2,-5.2,-68.7,-6.3,,,21187,144585,placed at SS with ideal clocks; 27 endpoints fail; area is standard cells without taps
+003,check,2,,,,,,,,floorplan check fails on a database with sc_in_data[0] moved to the north edge

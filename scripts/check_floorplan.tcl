@@ -133,30 +133,59 @@ foreach bank {0 1 2} {
 }
 
 # Check SRAM halos
-set intruders 0
+# Before legalization cells may still overlap a halo, so there the hard blockage over each halo is checked instead.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set legalized 1
 foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || ![$inst isPlaced]} {
-        continue
+    if {![[$inst getMaster] isBlock] && ([lindex [$inst getLocation] 1] - [$core yMin]) % $row_height} {
+        set legalized 0
+        break
     }
-    set box [$inst getBBox]
-    foreach entry $srams {
-        lassign $entry key sram
-        set sram_bbox [$sram getBBox]
-        set margin [expr {round($halo * $dbu) - 1}]
-        if {[$box xMax] > [$sram_bbox xMin] - $margin && [$box xMin] < [$sram_bbox xMax] + $margin &&
-            [$box yMax] > [$sram_bbox yMin] - $margin && [$box yMin] < [$sram_bbox yMax] + $margin} {
-            incr intruders
-            if {$intruders <= 5} {
-                puts "check_floorplan: [$inst getName] inside the halo of $key"
+}
+set reach [expr {round($halo * $dbu) - 1}]
+if {$legalized} {
+    set intruders 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+            continue
+        }
+        set box [$inst getBBox]
+        foreach entry $srams {
+            lassign $entry key sram
+            set sram_bbox [$sram getBBox]
+            if {[$box xMax] > [$sram_bbox xMin] - $reach && [$box xMin] < [$sram_bbox xMax] + $reach &&
+                [$box yMax] > [$sram_bbox yMin] - $reach && [$box yMin] < [$sram_bbox yMax] + $reach} {
+                incr intruders
+                if {$intruders <= 5} {
+                    puts "check_floorplan: [$inst getName] inside the halo of $key"
+                }
             }
         }
     }
-}
-if {$intruders} {
-    fail "$intruders cells inside SRAM halos"
+    if {$intruders} {
+        fail "$intruders cells inside SRAM halos"
+    } else {
+        pass "SRAM halos of $halo um clear"
+    }
 } else {
-    pass "SRAM halos of $halo um clear"
+    foreach entry $srams {
+        lassign $entry key sram
+        set sram_bbox [$sram getBBox]
+        set covered 0
+        foreach blockage [$block getBlockages] {
+            set box [$blockage getBBox]
+            if {![$blockage isSoft] && [$box xMin] <= max([$sram_bbox xMin] - $reach, [$core xMin]) &&
+                [$box xMax] >= min([$sram_bbox xMax] + $reach, [$core xMax]) &&
+                [$box yMin] <= max([$sram_bbox yMin] - $reach, [$core yMin]) &&
+                [$box yMax] >= min([$sram_bbox yMax] + $reach, [$core yMax])} {
+                set covered 1
+            }
+        }
+        if {!$covered} {
+            fail "$key has no hard blockage over its $halo um halo"
+        }
+    }
+    pass "cells not legalized yet, SRAM halo blockages checked"
 }
 
 # Check pin sides and layers
