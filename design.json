@@ -10,8 +10,6 @@
     "rtl/iqp_sram_256x128.sv",
     "rtl/iqp_capture.sv",
     "rtl/iqp_channelizer.sv",
-    "rtl/iqp_adapt_booth.sv",
-    "rtl/iqp_adapt_compress.sv",
     "rtl/iqp_adapt_cmul.sv",
     "rtl/iqp_adapt_mac.sv",
     "rtl/iqp_adapt_norm.sv",
@@ -62,7 +60,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=converge",
+      "+test=prefilter",
+      "+test=adapt",
+      "+test=offset",
+      "+test=tone",
+      "+test=lowsignal",
+      "+test=abort",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=handshake",
+      "+test=ahb_errors"
     ]
   },
   "spec": "doc/spec.rst",
