@@ -28,7 +28,7 @@ RTL_FILES := $(strip \
     $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'), \
     $(wildcard rtl/*.sv))))
 
-.PHONY: all synth floorplan pdn scan global_place place cts route finish ci-flow check-floorplan clean-flow FORCE
+.PHONY: all synth floorplan pdn scan global_place place cts route finish ci ci-flow check-floorplan clean-flow FORCE
 
 all: place
 
@@ -95,6 +95,9 @@ $(B)/route.odb: | $(B)/cts.odb
 $(B)/final.gds: $(B)/finish.hash | $(B)/route.odb
 	$(OPENROAD) flow/finish.tcl > $(B)/finish.log 2>&1 || { tail -20 $(B)/finish.log; exit 1; }
 	klayout -zz -r flow/gds.py -rd def_file=$(B)/final.def -rd out=$@ > $(B)/gds.log 2>&1
+
+# Continuous integration
+ci: ci-flow
 
 # Flow checks for CI
 ci-flow: $(B)/global_place.odb
