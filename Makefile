@@ -11,7 +11,7 @@ export TMPDIR ?= /tmp
 B := $(FLOW_BUILD)
 
 # Flow settings
-export TAPS ?= 2
+export TAPS ?= 1
 export ABC_PERIOD ?= 1000
 export GATE_MIN_FLOPS ?= 4
 export CORE_UTILIZATION ?= 0.54

@@ -1,7 +1,7 @@
 // ABOMEY-IQP top level
 
 module abomey_iqp #(
-    parameter int TAPS = 2
+    parameter int TAPS = 1
 ) (
     input  logic         clk,
     input  logic         hclk,
