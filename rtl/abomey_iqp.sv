@@ -49,6 +49,8 @@ module abomey_iqp #(
     logic                 ref_valid;
 
     logic         capture_start;
+    logic         capture_abort;
+    logic         capture_started;
     logic [5:0]   capture_offset;
     logic         capture_error;
     logic         rb_valid;
@@ -152,20 +154,22 @@ module abomey_iqp #(
 
     // Capture and read-back
     iqp_capture u_capture (
-        .clk           (clk),
-        .rst           (rst),
-        .scan_en       (scan_en),
-        .capture_start (capture_start),
-        .offset        (capture_offset),
-        .ref_data      (ref_data),
-        .ref_valid     (ref_valid),
-        .lb_in_data    (lb_in_data),
-        .lb_in_valid   (lb_in_valid),
-        .capture_error (capture_error),
-        .rb_valid      (rb_valid),
-        .rb_index      (rb_index),
-        .rb_ref        (rb_ref),
-        .rb_lb         (rb_lb)
+        .clk             (clk),
+        .rst             (rst),
+        .scan_en         (scan_en),
+        .capture_start   (capture_start),
+        .capture_abort   (capture_abort),
+        .offset          (capture_offset),
+        .ref_data        (ref_data),
+        .ref_valid       (ref_valid),
+        .lb_in_data      (lb_in_data),
+        .lb_in_valid     (lb_in_valid),
+        .capture_started (capture_started),
+        .capture_error   (capture_error),
+        .rb_valid        (rb_valid),
+        .rb_index        (rb_index),
+        .rb_ref          (rb_ref),
+        .rb_lb           (rb_lb)
     );
 
     // Gate channelizer while idle
@@ -201,7 +205,9 @@ module abomey_iqp #(
         .ch_index         (ch_side[137:128]),
         .ch_ref           (ch_side[127:0]),
         .capture_start    (capture_start),
+        .capture_abort    (capture_abort),
         .offset           (capture_offset),
+        .capture_started  (capture_started),
         .capture_error    (capture_error),
         .cmd_trigger      (cmd_trigger),
         .cmd_stop         (cmd_stop),

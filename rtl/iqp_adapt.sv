@@ -12,7 +12,9 @@ module iqp_adapt #(
     input  logic [127:0] ch_ref,
 
     output logic         capture_start,
+    output logic         capture_abort,
     output logic [5:0]   offset,
+    input  logic         capture_started,
     input  logic         capture_error,
 
     input  logic         cmd_trigger,
@@ -42,6 +44,9 @@ module iqp_adapt #(
 
     logic        start_run;
     logic        capturing;
+    logic        seeking;
+    logic        next_capture;
+    logic        early_stop;
     logic        updating;
     logic        stop_pending;
     logic        quiet;
@@ -63,6 +68,10 @@ module iqp_adapt #(
     assign swap_in_run = tap_swap & core_busy;
     assign run_error = capture_error & capturing;
     assign last_iteration = stop_pending | cmd_stop | silent | (iterations != 8'd0 && iterations_done + 16'd1 == 16'(iterations));
+    assign next_capture = start_run | (swap_in_run & ~last_iteration);
+
+    // End the run at once on STOP before block 0. A block 0 taken in the clock of STOP wins and the iteration runs to its swap.
+    assign early_stop = seeking & ~capture_started & cmd_stop;
 
     // Sample the configuration at the trigger
     always_ff @(posedge clk) begin
@@ -75,11 +84,14 @@ module iqp_adapt #(
 
     // Track the run
     always_ff @(posedge clk) begin
-        if (start_run || run_error || (swap_in_run && last_iteration) || rst) begin
+        if (start_run || run_error || (swap_in_run && last_iteration) || early_stop || rst) begin
             core_busy <= rst ? 1'b0 : start_run;
         end
-        if (start_run || swap_in_run || run_error || sums_done || rst) begin
-            capturing <= rst ? 1'b0 : start_run | (swap_in_run & ~last_iteration);
+        if (start_run || swap_in_run || run_error || sums_done || early_stop || rst) begin
+            capturing <= rst ? 1'b0 : next_capture;
+        end
+        if (next_capture || (seeking && capture_started) || early_stop || rst) begin
+            seeking <= rst ? 1'b0 : next_capture;
         end
         if (sums_done || update_done || rst) begin
             updating <= rst ? 1'b0 : sums_done & capturing;
@@ -97,7 +109,8 @@ module iqp_adapt #(
 
     // Start captures, copies and swaps
     always_ff @(posedge clk) begin
-        capture_start <= rst ? 1'b0 : start_run | (swap_in_run & ~last_iteration);
+        capture_start <= rst ? 1'b0 : next_capture;
+        capture_abort <= rst ? 1'b0 : early_stop;
         tap_copy <= rst ? 1'b0 : start_run;
         tap_swap <= rst ? 1'b0 : (update_done & updating) | (cmd_swap & ~core_busy & ~cmd_trigger);
     end
@@ -105,7 +118,7 @@ module iqp_adapt #(
     // Raise events, none once the fabric reset has been seen in this run
     always_ff @(posedge clk) begin
         ev_iter_done <= rst ? 1'b0 : swap_in_run & ~silent;
-        ev_run_done <= rst ? 1'b0 : swap_in_run & last_iteration & ~silent;
+        ev_run_done <= rst ? 1'b0 : ((swap_in_run & last_iteration) | early_stop) & ~silent;
         ev_capture_error <= rst ? 1'b0 : run_error & ~silent;
     end
 

@@ -6,12 +6,14 @@ module iqp_capture (
     input  logic         scan_en,
 
     input  logic         capture_start,
+    input  logic         capture_abort,
     input  logic [5:0]   offset,
     input  logic [127:0] ref_data,
     input  logic         ref_valid,
     input  logic [127:0] lb_in_data,
     input  logic         lb_in_valid,
 
+    output logic         capture_started,
     output logic         capture_error,
     output logic         rb_valid,
     output logic [9:0]   rb_index,
@@ -60,7 +62,8 @@ module iqp_capture (
     assign busy = waiting | ref_active | lb_active;
 
     // Find reference block 0
-    assign ref_first = (waiting | (capture_start & ~busy)) & ref_valid;
+    // Refuse block 0 in the clock of capture_abort, because adapt decided on capture_started one clock earlier.
+    assign ref_first = (waiting | (capture_start & ~busy)) & ref_valid & ~capture_abort;
 
     // ref_count and lb_count rest at zero, so each names the block held in its input register
     assign ref_take = ref_first | ref_active;
@@ -80,11 +83,14 @@ module iqp_capture (
 
     assign clear = rst | drop;
 
+    // Report block 0 taken
+    assign capture_started = ref_take | lb_active;
+
     always_ff @(posedge clk) begin
         if (rst) begin
             waiting <= 1'b0;
         end else begin
-            waiting <= (waiting | (capture_start & ~busy)) & ~ref_valid;
+            waiting <= (waiting | (capture_start & ~busy)) & ~ref_valid & ~capture_abort;
         end
     end
 
