@@ -65,18 +65,12 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # Scan ports
-# The chains carry no data in this mode, but each scan port gets a zero budget on its chain's clock, so that no
-# endpoint is left unconstrained. Chains 0 to 14 hold the core flops and chain 15 the fabric flops.
-set core_scan_in {}
-set core_scan_out {}
-for {set chain 0} {$chain < 15} {incr chain} {
-    lappend core_scan_in "scan_in\[$chain\]"
-    lappend core_scan_out "scan_out\[$chain\]"
-}
-set_input_delay {*}$core 0 [get_ports $core_scan_in]
-set_output_delay {*}$core 0 [get_ports $core_scan_out]
-set_input_delay {*}$fabric 0 [get_ports {scan_in[15]}]
-set_output_delay {*}$fabric 0 [get_ports {scan_out[15]}]
+# The chains carry no data in this mode, so the scan ports have no budget here. They are bounded to one core
+# period only, so that no endpoint is left unconstrained, and hold is skipped because nothing samples them.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_false_path -hold -from [get_ports {scan_in[*]}]
+set_max_delay 1000 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+set_false_path -hold -to [get_ports {scan_out[*]}]
 
 # Crossings between clk and hclk
 # Every crossing goes through the two-flop synchronizers and the held holding registers of iqp_cdc_handshake.
@@ -86,7 +80,3 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks 
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
-
-# hresetn also enters the core domain through a two-flop synchronizer. Its bound counts from the port, so it adds
-# the fabric budget of 1,250 ps to the core period.
-set_max_delay 2250 -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk]

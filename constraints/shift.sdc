@@ -90,7 +90,3 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks 
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
-
-# hresetn also enters the core domain through a two-flop synchronizer. Its bound counts from the port, so it adds
-# the fabric budget of 1,250 ps to the core period.
-set_max_delay 2250 -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk]

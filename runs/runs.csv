@@ -5,3 +5,4 @@ run,stage,taps,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 002,place,2,-5.2,-68.7,-6.3,,,21187,144585,placed at SS with ideal clocks; 27 endpoints fail; area is standard cells without taps
 003,check,2,,,,,,,,floorplan check fails on a database with sc_in_data[0] moved to the north edge
 004,cts,2,-9.6,-24.6,-88.2,,,22814,160986,clock tree trial on the run 002 database; port registers clocked 141 ps after the mean; about 10800 hold buffers
+005,synth,2,,,,,,24190,114824,synthesis after the adaptation engine dropped its separate Booth and compressor modules
