@@ -28,7 +28,7 @@ RTL_FILES := $(strip \
     $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'), \
     $(wildcard rtl/*.sv))))
 
-.PHONY: all synth floorplan pdn scan global_place place cts route finish ci ci-flow check-floorplan clean-flow FORCE
+.PHONY: all synth floorplan pdn scan global_place place cts route finish ci ci-flow early check-floorplan clean-flow FORCE
 
 all: place
 
@@ -97,7 +97,10 @@ $(B)/final.gds: $(B)/finish.hash | $(B)/route.odb
 	klayout -zz -r flow/gds.py -rd def_file=$(B)/final.def -rd out=$@ > $(B)/gds.log 2>&1
 
 # Continuous integration
-ci: ci-flow
+ci: ci-flow early
+
+early: $(B)/global_place.odb
+	signoff run signoff/abomey_iqp.toml --early $(B)/global_place.odb
 
 # Flow checks for CI
 ci-flow: $(B)/global_place.odb
