@@ -125,9 +125,9 @@ whose LSB is a quarter of the input LSB. Lane k uses its own taps and the
 samples of stream m. ``x_m[n-t]`` is the t-th previous valid sample of stream
 m, because the mirror delay line advances only on valid samples.
 
-The sum fits 19 bits signed for ``TAPS`` up to 3 (at most 65,536 + 3 x 32,768 in
-magnitude), so the carry-propagate adder is 19 bits wide and only the final
-step saturates. With every tap zero the output is exactly four times the input
+The sum is at most 65,536 + 2 ``TAPS`` x 16,384 in magnitude, so it fits 18 bits
+signed for ``TAPS`` up to 2 and 19 bits at ``TAPS`` = 3. Only the final step
+saturates. With every tap zero the output is exactly four times the input
 and never saturates.
 
 The delay line carries no reset. An output that uses delay line entries older
@@ -155,23 +155,27 @@ stream, which leaves no stage to spare, so each stage must close on its own.
      - Mirror exchange, delay line, one register copy per consumer group
      - Between the two lanes of a pair
    * - P3
-     - Booth partial products of all 2 ``TAPS`` products and the input term
+     - Booth rows of all 2 ``TAPS`` products, the input term and a constant row,
+       compressed by every 3:2 level but the last
      - Lane
    * - P4
-     - Carry-save compression to two rows
+     - Last 3:2 level, down to two rows
      - Lane
    * - P5
-     - Carry-propagate add, 19-bit result
+     - Carry-propagate add and a tie flag for the rounding
      - Lane
    * - P6
-     - Round and saturate
+     - Round half to even (bit 0 cleared on a tie) and saturate
      - Lane
    * - P7
      - Output register
      - East pins
 
 The coefficients are held Booth-recoded, reloaded when new active taps arrive,
-so the multipliers see only the data operand on their critical path. A swap
+so the multipliers see only the data operand on their critical path. Half an
+output LSB is added as a constant row, so the rounding needs no increment.
+Registering the raw Booth rows in P3 would cost about 2,000 more flops at
+``TAPS`` = 2, which is why P3 also compresses. A swap
 changes the taps used by all lanes at one sample, and all ``TAPS`` products of
 a sample use one tap set. The valid bit travels with the data through the same
 seven registers.
