@@ -8,8 +8,14 @@ load_constraints
 set_propagated_clock [all_clocks]
 
 # Fill rows
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L
-    FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Each Vt needs its own fillers, because the filler has to match the implant of its neighbours.
+set fillers {}
+foreach vt {L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fillers ${cell}_ASAP7_75t_$vt
+    }
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 
