@@ -7,3 +7,4 @@ run,stage,taps,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 004,cts,2,-9.6,-24.6,-88.2,,,22814,160986,clock tree trial on the run 002 database; port registers clocked 141 ps after the mean; about 10800 hold buffers
 005,synth,2,,,,,,24190,114824,synthesis after the adaptation engine dropped its separate Booth and compressor modules
 006,early,2,,,,,,,,early sign-off on the run 002 global placement passes after the func scan ports moved to set_max_delay
+007,synth,1,,,,,,19049,77130,synthesis at TAPS = 1 after the TAPS change; SRAMs at their Liberty area (8260)
