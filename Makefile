@@ -28,7 +28,7 @@ RTL_FILES := $(strip \
     $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'), \
     $(wildcard rtl/*.sv))))
 
-.PHONY: all synth floorplan pdn scan global_place place cts route finish ci ci-flow early check-floorplan clean-flow FORCE
+.PHONY: all synth floorplan pdn scan global_place place cts route finish ci model bench ci-flow early check-floorplan clean-flow FORCE
 
 all: place
 
@@ -97,7 +97,16 @@ $(B)/final.gds: $(B)/finish.hash | $(B)/route.odb
 	klayout -zz -r flow/gds.py -rd def_file=$(B)/final.def -rd out=$@ > $(B)/gds.log 2>&1
 
 # Continuous integration
-ci: ci-flow early
+ci:
+	scripts/ci_steps.sh
+
+# Reference model studies and vectors
+model:
+	python3 model/run_all.py
+
+# Bench, coverage and mutants on the RTL
+bench:
+	signoff run signoff/abomey_iqp.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench -j 4
 
 early: $(B)/global_place.odb
 	signoff run signoff/abomey_iqp.toml --early $(B)/global_place.odb
