@@ -93,10 +93,14 @@ image across a subcarrier, and each further tap corrects one more order of
 in-band skew slope. Throughput is eight complex samples per clock whatever its
 value.
 
-The plan is ``TAPS`` = 2. The value is fixed after the first synthesis at full
+The plan was ``TAPS`` = 2. The value is fixed after the first synthesis at full
 size, as the one of 1, 2 or 3 whose placed cell count comes nearest 51,000.
-Each tap per lane moves the count by about 12,000 cells. No other parameter
-exists, and the hardened block is never built with an override.
+Synthesis gave 77,130 cells at ``TAPS`` = 1, 114,824 at 2 and about 150,000 at
+3, and placement gave 81,711 cells at 1 and 144,585 at 2, so ``TAPS`` is 1.
+Even that count is 60% above the plan, because the 40-bit correlators of the
+adaptation engine take about 51,000 cells on their own (see the run records).
+No other parameter exists, and the hardened block is never built with an
+override.
 
 Arithmetic conventions
 ======================
@@ -558,22 +562,27 @@ The outline is a rectangle 1.6 times as tall as it is wide, sized so that cells
 and macros fill 54% of it at the floorplan. It is fixed at RTL freeze from the
 measured area and never grows.
 
+The plan assumed 7,600 um2 of cells, which gave about 136 by 218 um. The table
+derives the outline from the synthesized area at ``TAPS`` = 1.
+
 .. list-table::
    :header-rows: 1
    :widths: 55 45
 
    * - Quantity
      - Value
-   * - Standard cells, 51,000 at about 0.149 um2
-     - 7,600 um2
+   * - Standard cells, 77,130 synthesized
+     - 10,789 um2
    * - SRAMs, 6 x 16.72 um x 84.0 um
      - 8,427 um2
-   * - Core area at 54% utilization, 16,027 / 0.54
-     - 29,680 um2
-   * - Width, sqrt(29,680 / 1.6)
-     - 136 um
-   * - Height, 1.6 x width
-     - 218 um
+   * - Core area at 54% utilization, 19,216 / 0.54
+     - 35,585 um2
+   * - Core width, sqrt(35,585 / 1.6), on the site grid
+     - 148.4 um
+   * - Core height, 1.6 x width, on the row grid
+     - 240.0 um
+   * - Die, with a 2.16 um margin on each side
+     - 152.7 x 244.4 um
 
 Bands
 -----
@@ -625,9 +634,10 @@ The six SRAMs stand upright along the south edge in three mirrored pairs, one
 pair per bank (Rb with Lb). In each pair the west SRAM is mirrored about its
 vertical axis (MY), so that the pin edges of both face a shared channel. The
 pairs stand back to back. The six macros take 6 x 16.72 = 100.3 um of the
-136 um width, which leaves (136 - 100.3) / 3 = 11.9 um for each of the three
-channels. A channel holds its two SRAMs' write and read registers and their
-hold buffers, about 520 um2 of cells over 3 x 11.9 x 84 = 3,000 um2 in all. The
+148.4 um core width. Flush with the core edges, with the 2 um keep-outs, each of
+the three channels comes out 16.0 um wide. A channel holds its two SRAMs' write
+and read registers and their hold buffers, about 520 um2 of cells over
+3 x 16.0 x 84 = 4,000 um2 in all. The
 ``lb_in`` pins enter the south edge through the channels, about 43 to a
 channel.
 
