@@ -95,5 +95,5 @@ proc report_stage_timing {stage} {
     puts $metrics "cell_area_um2 [format %.1f $area]"
     puts $metrics "slvt_pct [format %.1f [expr {100.0 * $slvt / max($cells, 1)}]]"
     close $metrics
-    puts "$stage: [exec cat $::reports/$stage.metrics]"
+    puts "$stage: [join [split [string trim [exec cat $::reports/$stage.metrics]] "\n"] {, }]"
 }

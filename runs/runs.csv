@@ -8,3 +8,4 @@ run,stage,taps,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 005,synth,2,,,,,,24190,114824,synthesis after the adaptation engine dropped its separate Booth and compressor modules
 006,early,2,,,,,,,,early sign-off on the run 002 global placement passes after the func scan ports moved to set_max_delay
 007,synth,1,,,,,,19049,77130,synthesis at TAPS = 1 after the TAPS change; SRAMs at their Liberty area (8260)
+008,place,1,-2.3,-4.6,-6.4,,,12209,81711,placed at SS with ideal clocks after the TAPS change; 6 endpoints fail
