@@ -2,9 +2,12 @@ include = "signoff/abomey_iqp.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+stage = "final"
+
 [files]
 synth = "build/flow/synth.v"
-odb = "build/flow/final.odb"
+odb = "build/flow/$stage.odb"
 gds = "build/flow/final.gds"
 
 [[mode]]
@@ -24,3 +27,42 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into 16 chains after placement"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[31]"]
+reason = "SEQ and NONSEQ transfers are treated alike, and no register has a field in bit 31"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.ack_toggle_reg", "u_cdc.busy_level_reg", "u_cdc.command_toggle[*]_reg", "u_cdc.core_link_up_reg", "u_cdc.event_toggle[*]_reg", "u_cdc.request_toggle_reg"]
+reason = "request, acknowledge, command and event toggles and the busy and link levels each enter a two-flop iqp_sync"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_reset_sync.u_sync.first_stage_reg"]
+reason = "the asynchronous core reset enters a two-flop synchronizer with the raw reset on D"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_cdc.fabric_clear_reg", "u_reset_sync.u_sync.q_reg"]
+reason = "each domain's reset reaches the other domain through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.hold_addr[*]_reg", "u_cdc.hold_write_reg", "u_cdc.hold_wdata[*]_reg"]
+reason = "the request holding register changes only while no request is outstanding and is read after the synchronized request toggle; an assertion holds it from request to acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.response_data[*]_reg", "u_cdc.response_error_reg"]
+reason = "the response holding register is written before the acknowledge toggle and read after it is synchronized"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.offset[*]_reg", "u_ahb_regs.step[*]_reg", "u_ahb_regs.iterations[*]_reg"]
+reason = "OFFSET, STEP and ITERATIONS are held while a run is busy and sampled by the core on the synchronized trigger toggle"
