@@ -125,3 +125,17 @@ clean-flow:
 	rm -rf $(B)
 
 FORCE:
+
+# Own sign-off scripts
+DB ?= $(B)/final.odb
+
+.PHONY: scan-flush reset-xcheck check-final
+
+scan-flush: | $(B)/lib/.done
+	scripts/scan_flush.sh $(DB)
+
+reset-xcheck:
+	scripts/reset_xcheck.sh
+
+check-final:
+	CHECK_DB=$(DB) $(OPENROAD) scripts/check_floorplan.tcl
