@@ -831,5 +831,7 @@ the 50-clock margin covers.
 The project's own scripts measure what the sign-off command does not: the
 pre-filter fanout, the SLVT share, utilization, pin sides, macro orientation,
 routing layers, a chain flush through all 16 chains in ``shift``, a four-state
-reset simulation in Icarus in which no control output is unknown after reset,
-and the skew of the port registers.
+reset simulation in Icarus in which no control output is unknown after reset.
+The skew of the port registers is judged by the sign-off command's clock check
+(within 30 ps of the mean arrival at every corner), so no script of the project
+repeats it. The checks are described in the ABOMEY-IQP own checks document.
