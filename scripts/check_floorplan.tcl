@@ -341,6 +341,45 @@ foreach bank {0 1 2} {
 }
 pass "M9 straps checked in every channel"
 
+# Trace a clock net up through tree buffers to a clock gate
+# The result is kept per net, since a clock tree shares its nets among thousands of flops.
+set gate_of_net [dict create]
+proc behind_gate {net} {
+    global gate_of_net
+    set start [$net getName]
+    if {[dict exists $gate_of_net $start]} {
+        return [dict get $gate_of_net $start]
+    }
+    set found 0
+    for {set level 0} {$level < 24 && $net ne "NULL"} {incr level} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            break
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            set found 1
+            break
+        }
+        if {![regexp {^(BUF|INV|CKINV|HB)} $master]} {
+            break
+        }
+        set net "NULL"
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal]} {
+                set net [$iterm getNet]
+            }
+        }
+    }
+    dict set gate_of_net $start $found
+    return $found
+}
+
 # Check flops, gating and Vt
 set flops 0
 set scan_flops 0
@@ -362,12 +401,8 @@ foreach inst [$block getInsts] {
             incr scan_flops
         }
         set clock_net [[$inst findITerm CLK] getNet]
-        if {$clock_net ne "NULL"} {
-            foreach iterm [$clock_net getITerms] {
-                if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-                    incr gated
-                }
-            }
+        if {$clock_net ne "NULL" && [behind_gate $clock_net]} {
+            incr gated
         }
     }
 }
