@@ -28,7 +28,7 @@ RTL_FILES := $(strip \
     $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'), \
     $(wildcard rtl/*.sv))))
 
-.PHONY: all synth floorplan pdn scan global_place place cts route finish ci model bench ci-flow early check-floorplan clean-flow FORCE
+.PHONY: all synth floorplan pdn scan global_place place cts global_route route finish views signoff ci model bench ci-flow early check-floorplan clean-flow FORCE
 
 all: place
 
@@ -39,6 +39,7 @@ scan: $(B)/scan.odb
 global_place: $(B)/global_place.odb
 place: $(B)/place.odb
 cts: $(B)/cts.odb
+global_route: $(B)/global_route.odb
 route: $(B)/route.odb
 finish: $(B)/final.gds
 
@@ -65,11 +66,13 @@ $(B)/global_place.hash: $(B)/scan.hash FORCE
 $(B)/place.hash: $(B)/global_place.hash FORCE
 	@$(STAMP) $@ $< flow/place.tcl constraints/func.sdc $(COMMON)
 $(B)/cts.hash: $(B)/place.hash FORCE
-	@$(STAMP) $@ $< flow/cts.tcl constraints/func.sdc $(COMMON) -- SRAM_CLOCK_LEAD=$(SRAM_CLOCK_LEAD)
-$(B)/route.hash: $(B)/cts.hash FORCE
-	@$(STAMP) $@ $< flow/route.tcl constraints/func.sdc $(COMMON)
+	@$(STAMP) $@ $< flow/cts.tcl flow/corners.tcl constraints/func.sdc $(COMMON) -- SRAM_CLOCK_LEAD=$(SRAM_CLOCK_LEAD)
+$(B)/global_route.hash: $(B)/cts.hash FORCE
+	@$(STAMP) $@ $< flow/global_route.tcl flow/corners.tcl constraints/func.sdc $(COMMON)
+$(B)/route.hash: $(B)/global_route.hash FORCE
+	@$(STAMP) $@ $< flow/route.tcl $(COMMON)
 $(B)/finish.hash: $(B)/route.hash FORCE
-	@$(STAMP) $@ $< flow/finish.tcl flow/gds.py $(COMMON)
+	@$(STAMP) $@ $< flow/finish.tcl flow/corners.tcl constraints/func.sdc $(COMMON)
 
 # Stages
 $(B)/synth.v: $(B)/synth.hash | $(B)/lib/.done
@@ -90,11 +93,53 @@ $(B)/scan.odb: | $(B)/pdn.odb
 $(B)/global_place.odb: | $(B)/scan.odb
 $(B)/place.odb: | $(B)/global_place.odb
 $(B)/cts.odb: | $(B)/place.odb
-$(B)/route.odb: | $(B)/cts.odb
+$(B)/global_route.odb: | $(B)/cts.odb
+$(B)/route.odb: | $(B)/global_route.odb
 
-$(B)/final.gds: $(B)/finish.hash | $(B)/route.odb
+$(B)/final.odb: $(B)/finish.hash | $(B)/route.odb
 	$(OPENROAD) flow/finish.tcl > $(B)/finish.log 2>&1 || { tail -20 $(B)/finish.log; exit 1; }
-	klayout -zz -r flow/gds.py -rd def_file=$(B)/final.def -rd out=$@ > $(B)/gds.log 2>&1
+	grep -E '^final:' $(B)/finish.log
+
+$(B)/final.gds: $(B)/final.odb flow/gds.py
+	klayout -zz -r flow/gds.py -rd def_file=$(B)/final.def -rd out=$@ > $(B)/gds.log 2>&1 || { tail -20 $(B)/gds.log; exit 1; }
+
+# Hand-off views
+# Each timing view is written in a session with its own corner alone.
+VIEWS := build/views
+VIEW_FILES := $(addprefix $(VIEWS)/abomey_iqp,.lef _SS.lib _FF.lib .v _func.sdc _shift.sdc)
+
+views: $(VIEW_FILES)
+
+$(VIEWS)/abomey_iqp_%.lib: $(B)/final.odb flow/views.tcl constraints/func.sdc
+	mkdir -p $(VIEWS)
+	VIEW_CORNER=$* VIEWS_DIR=$(VIEWS) $(OPENROAD) flow/views.tcl > $(VIEWS)/views_$*.log 2>&1 || { tail -20 $(VIEWS)/views_$*.log; exit 1; }
+	grep '^views:' $(VIEWS)/views_$*.log
+
+$(VIEWS)/abomey_iqp.lef: $(B)/final.odb flow/abstract.tcl
+	mkdir -p $(VIEWS)
+	VIEWS_DIR=$(VIEWS) $(OPENROAD) flow/abstract.tcl > $(VIEWS)/abstract.log 2>&1 || { tail -20 $(VIEWS)/abstract.log; exit 1; }
+	grep '^views:' $(VIEWS)/abstract.log
+
+$(VIEWS)/abomey_iqp.v: $(B)/final.odb
+	mkdir -p $(VIEWS)
+	cp $(B)/final.v $@
+
+$(VIEWS)/abomey_iqp_%.sdc: constraints/%.sdc
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+# Sign-off from a clean checkout
+# The project's own check targets are added to SIGNOFF_CHECKS. Both parts run, and the target fails if either fails.
+SIGNOFF_CHECKS ?=
+
+signoff:
+	git diff --quiet HEAD || { echo "signoff: commit or drop the local changes first"; exit 1; }
+	rm -rf $(B) $(VIEWS)
+	$(MAKE) finish views
+	status=0; \
+	signoff run signoff/abomey_iqp.toml || status=1; \
+	for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check || status=1; done; \
+	exit $$status
 
 # Continuous integration
 ci:

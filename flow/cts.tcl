@@ -2,12 +2,46 @@
 
 set corners {SS FF}
 source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/corners.tcl
 load_stage place
 load_constraints
 set_parasitics
 set_layers
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# Find port registers
+# These are the registers that sign-off holds to the mean clock arrival, so they are found before the tree, while
+# every input delay still counts from the clock itself.
+proc path_registers {direction ports} {
+    set pins {}
+    set paths [find_timing_paths $direction [get_ports $ports] -group_path_count 100000 -endpoint_path_count 1 \
+        -unique_paths_to_endpoint]
+    foreach path $paths {
+        set point [get_property $path [expr {$direction eq "-from" ? "endpoint" : "startpoint"}]]
+        if {[catch {get_cells -of_objects $point} cell] || [string match ICG* [get_property $cell ref_name]]} {
+            continue
+        }
+        set clock_pin [get_pins -quiet "[get_full_name $cell]/CLK"]
+        if {$clock_pin ne ""} {
+            lappend pins [get_full_name $clock_pin]
+        }
+    }
+    return [lsort -unique $pins]
+}
+
+set port_registers {}
+foreach {group direction ports} {
+    sc_in -from {sc_in_*}
+    lb_in -from {lb_in_*}
+    pt_in -from {pt_in_*}
+    iq_out -to {iq_out_*}
+    pt_out -to {pt_out_*}
+} {
+    dict set port_registers $group [path_registers $direction $ports]
+}
+set ahb_ports {ahb_* hresetn irq}
+dict set port_registers ahb [lsort -unique [concat [path_registers -from $ahb_ports] [path_registers -to $ahb_ports]]]
 
 # Take SRAM clock pins off the tree
 # The tree builder would put the SRAMs on a macro tree of their own. They are hung back on the register tree
@@ -16,28 +50,70 @@ set sram_pins {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         set pin [$inst findITerm clk]
-        lappend sram_pins [list $pin [[$pin getNet] getName]]
+        lappend sram_pins $pin
         $pin disconnect
     }
 }
 
 # Build the tree
+# The clock gates count as macro sinks here, and the tree builder delays the register tree to meet their gated
+# subtrees. Non-default rules are left off, because repair_timing stops on them later with ODB-0445.
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-    -sink_clustering_enable -balance_levels -repair_clock_nets
+    -sink_clustering_enable -repair_clock_nets -apply_ndr none
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-
-# Hang SRAMs back on the tree
-# Each SRAM gets its own clock buffer beside its clock pin, fed from a net of its own ungated tree. The net is the
-# one whose rise arrival at SS, plus the buffer, lies nearest the flops' mean less the lead, with half a ps per um
-# of wire added to the miss. The lead gives the SRAM hold margin on its write data.
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_DIR)/../constraints/func.sdc
-set lead $::env(SRAM_CLOCK_LEAD)
-set buffer_delay 20.0
-set target [expr {[mean_clock_arrival clk SS] - $lead - $buffer_delay}]
-set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 
+# Report clock arrivals
+proc arrival_at {pin corner} {
+    set vertex [lindex [[get_pins $pin] vertices] 0]
+    set arrivals [::clock_arrival::at_vertex $vertex rise]
+    dict for {clock times} $arrivals {
+        if {[dict exists $times $corner]} {
+            return [sta::time_sta_ui [dict get $times $corner]]
+        }
+    }
+    return ""
+}
+
+proc report_tree {label} {
+    set lines {}
+    foreach clock {clk hclk} {
+        lassign [::clock_arrival::measure $clock] name pins means
+        foreach corner $::corners {
+            set times {}
+            dict for {pin latencies} $pins {
+                lappend times [sta::time_sta_ui [dict get $latencies $corner]]
+            }
+            set mean [sta::time_sta_ui [dict get $means $corner]]
+            lappend lines [format "%s %s %s: %d registers, mean %.1f, min %.1f, max %.1f, skew %.1f ps" $label \
+                $clock $corner [llength $times] $mean [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
+                [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
+            dict for {group clock_pins} $::port_registers {
+                if {($group eq "ahb") != ($clock eq "hclk")} {
+                    continue
+                }
+                set offsets {}
+                foreach pin $clock_pins {
+                    lappend offsets [expr {[arrival_at $pin $corner] - $mean}]
+                }
+                lappend lines [format "%s %s %s: port registers %s, %d, %+.1f to %+.1f ps from the mean" $label \
+                    $clock $corner $group [llength $offsets] [tcl::mathfunc::min {*}$offsets] \
+                    [tcl::mathfunc::max {*}$offsets]]
+            }
+        }
+    }
+    foreach line $lines {
+        puts "cts: $line"
+    }
+    return $lines
+}
+
+set tree_report [report_tree tree]
+
+# List tree taps
+# Every buffer output reached from the clock port through buffers alone is an ungated point of the tree, with its
+# rise arrival at SS.
 proc tree_taps {root_name} {
     set taps {}
     set nets [list [$::block findNet $root_name]]
@@ -54,69 +130,96 @@ proc tree_taps {root_name} {
                 continue
             }
             lappend nets $output
-            set vertex [lindex [[get_pins "[$inst getName]/Y"] vertices] 0]
-            set arrivals [::clock_arrival::at_vertex $vertex rise]
-            if {[dict exists $arrivals clk SS]} {
+            set arrival [arrival_at "[$inst getName]/Y" SS]
+            if {$arrival ne ""} {
                 lassign [$inst getLocation] x y
-                lappend taps [list $output [sta::time_sta_ui [dict get $arrivals clk SS]] $x $y]
+                lappend taps [list $output $arrival $x $y]
             }
         }
     }
     return $taps
 }
 
-set index 0
-foreach entry $sram_pins {
-    lassign $entry pin net_name
-    set sram [$pin getInst]
-    set pin_box [$pin getBBox]
-    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+# Choose a tap
+# The tap is the one whose arrival lies nearest the target, with half a ps per um of wire from the tap added to the
+# miss to keep long clock wires out.
+proc choose_tap {x y target} {
     set best ""
     set best_score 1e30
-    foreach tap [tree_taps $net_name] {
-        lassign $tap net arrival x y
-        set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+    foreach tap $::taps {
+        lassign $tap net arrival tap_x tap_y
+        set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($::dbu)}]
         set score [expr {abs($arrival - $target) + 0.5 * $distance}]
         if {$score < $best_score} {
             set best_score $score
             set best $tap
         }
     }
-    if {$best eq ""} {
-        error "cts: no tree net found for [$sram getName]"
-    }
-
-    set buffer [odb::dbInst_create $block $buffer_master "sram_clock_buffer_$index"]
-    set sram_net [odb::dbNet_create $block "sram_clock_$index"]
-    $sram_net setSigType CLOCK
-    [$buffer findITerm A] connect [lindex $best 0]
-    [$buffer findITerm Y] connect $sram_net
-    $pin connect $sram_net
-    set sram_box [$sram getBBox]
-    set side [expr {$pin_x > ([$sram_box xMin] + [$sram_box xMax]) / 2 ? 1 : -1}]
-    $buffer setLocation [expr {$pin_x + $side * round(2.0 * $dbu)}] [expr {$pin_y - round(1.0 * $dbu)}]
-    $buffer setPlacementStatus PLACED
-    puts [format "cts: %s from %s, tap arrival %.1f ps against %.1f" [$sram getName] [[lindex $best 0] getName] \
-        [lindex $best 1] $target]
-    incr index
+    return $best
 }
+
+# Hang a clock pin on a tap
+# The pin gets a clock buffer of its own at the given location.
+set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set buffer_count 0
+proc hang_on_tap {pin target x y} {
+    set tap [choose_tap $x $y $target]
+    set index [incr ::buffer_count]
+    set buffer [odb::dbInst_create $::block $::buffer_master "clock_tap_buffer_$index"]
+    set net [odb::dbNet_create $::block "clock_tap_$index"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [lindex $tap 0]
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return [format "%s from %s at %.1f ps against %.1f" [$buffer getName] [[lindex $tap 0] getName] [lindex $tap 1] \
+        $target]
+}
+
+# Hang SRAMs back on the tree
+# The lead gives the SRAM hold margin on its write data. The buffer is placed beside the clock pin.
+set lead $::env(SRAM_CLOCK_LEAD)
+set buffer_delay 25.0
+set mean [mean_clock_arrival clk SS]
+set taps [tree_taps clk]
+foreach pin $sram_pins {
+    set sram [$pin getInst]
+    set sram_box [$sram getBBox]
+    set pin_box [$pin getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set side [expr {$pin_x > ([$sram_box xMin] + [$sram_box xMax]) / 2 ? 1 : -1}]
+    set x [expr {$pin_x + $side * round(2.0 * $dbu)}]
+    set y [expr {$pin_y - round(1.0 * $dbu)}]
+    puts "cts: [$sram getName] by [hang_on_tap $pin [expr {$mean - $lead - $buffer_delay}] $x $y]"
+}
+
 detailed_placement
 
 # Retime against the built tree
 read_sdc $::env(FLOW_DIR)/../constraints/func.sdc
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
+set tree_report [concat $tree_report [report_tree legal]]
+set file [open $reports/cts_tree.txt w]
+puts $file [join $tree_report "\n"]
+close $file
 report_clock_skew > $reports/cts_skew.txt
 
 # Repair after the tree
+# Hold is repaired with both corners loaded and a 10 ps margin, for the gap between placement estimates and
+# extracted wires. Setup violations are allowed during hold repair, because otherwise it stops with RSZ-0064 at
+# about -75 ps on the late south branch, while setup does not lose a ps.
 repair_design
 repair_timing -setup -skip_pin_swap -repair_tns 100
-repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 30
 detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
+report_tree repaired
 report_stage_timing cts
+report_corner_timing cts
 global_connect
 write_db $build/cts.odb

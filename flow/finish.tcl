@@ -1,7 +1,8 @@
-# ABOMEY-IQP fill and hand-off views
+# ABOMEY-IQP fill and final database
 
 set corners {SS FF}
 source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/corners.tcl
 load_stage route
 set ::clock_tree_built 1
 load_constraints
@@ -19,8 +20,22 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 
-# Write views
+# Write the database
+# Both are written ahead of extraction, which drops the router's patches.
 write_db $build/final.odb
 write_def $build/final.def
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build/final.v
 write_verilog -include_pwr_gnd -remove_cells {TAPCELL* FILLER* DECAP*} $build/final_pg.v
+
+# Extract parasitics
+# The kit has one set of extraction rules, so each corner reads the same SPEF.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/final.spef
+foreach corner $corners {
+    read_spef -corner $corner $build/final.spef
+}
+
+# Report final timing
+report_stage_timing final
+report_corner_timing final

@@ -9,3 +9,4 @@ run,stage,taps,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 006,early,2,,,,,,,,early sign-off on the run 002 global placement passes after the func scan ports moved to set_max_delay
 007,synth,1,,,,,,19049,77130,synthesis at TAPS = 1 after the TAPS change; SRAMs at their Liberty area (8260)
 008,place,1,-2.3,-4.6,-6.4,,,12209,81711,placed at SS with ideal clocks after the TAPS change; 6 endpoints fail
+009,cts,1,-24.4,-24.4,-75.5,,,13351,93152,tree with SRAMs hung 50 ps early; lb_in registers +22 to +68 ps from the mean at SS; hold repair stopped at RSZ-0064 without -allow_setup_violations
