@@ -28,6 +28,9 @@ place, and the placed design meets the setup target at the slow corner. Clock tr
 | Bench runs on RTL | 12 pass | 12 pass | signoff `bench` | met |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | signoff `mutants` | met |
 | Coverage | 90% of lines and branches | passed | signoff `coverage` | met |
+| Gate-level bench | 12 runs on the synthesized and final netlists | pass on synthesized and placed netlists | signoff `gatesim` on run 008 | open until routed |
+| Equivalence | final netlist equal to the synthesized one and to the RTL | proved for the placed netlist | signoff `equiv`, `rtl` on run 008 | open until routed |
+| Clock-domain crossings, netlist structure | every crossing listed with its scheme | pass on the placed netlist | signoff `crossings`, `structure` on run 008 | open until routed |
 | Placed cells | about 51,000 | 81,711 | flow run 008 | missed, see below |
 | Placed setup slack at SS, func | no worse than -50 ps before the tree | -2.3 ps (TNS -4.6 ps) | flow run 008 | met |
 | Setup and hold after routing, every mode and corner | 0 ps | not run | | open |
