@@ -10,3 +10,6 @@ run,stage,taps,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 007,synth,1,,,,,,19049,77130,synthesis at TAPS = 1 after the TAPS change; SRAMs at their Liberty area (8260)
 008,place,1,-2.3,-4.6,-6.4,,,12209,81711,placed at SS with ideal clocks after the TAPS change; 6 endpoints fail
 009,cts,1,-24.4,-24.4,-75.5,,,13351,93152,tree with SRAMs hung 50 ps early; lb_in registers +22 to +68 ps from the mean at SS; hold repair stopped at RSZ-0064 without -allow_setup_violations
+010,global_route,1,-51.2,-4282.0,-65.6,0,,13351,93152,first global route on the run 009 tree; hold repair on global routes too slow and stopped
+010,global_route,1,,,,11312,,13676,97607,after 4455 hold buffers ahead of routing; GRT-0116 at 0.45/0.35/0.15 derating with all overflow at the pt_in corner
+010,global_route,1,-49.3,-4463.2,-0.1,5511,,13676,97607,derating 0.30/0.25/0.10 with congestion allowed; hold +19.8 ps at SS and -0.1 ps at FF
