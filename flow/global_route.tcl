@@ -32,28 +32,9 @@ estimate_parasitics -global_routing
 report_stage_timing global_route
 report_corner_timing global_route
 
-# Repair setup on global routes
-# Only when setup misses by 10 to 100 ps. The last miss of the tree run is one skew-bound endpoint that repair
-# cannot move, and rerouting a far-missed clock has ended in DRT-9419 on this flow.
-set worst_setup [sta::worst_slack -max]
-if {$worst_setup > -100.0 && $worst_setup < -10.0 && [llength [find_timing_paths -path_delay max -slack_max 0 \
-    -group_path_count 10]] > 5} {
-    global_route -start_incremental
-    repair_design
-    repair_timing -setup -skip_pin_swap -repair_tns 100
-    detailed_placement
-    global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
-    estimate_parasitics -global_routing
-} else {
-    puts "global_route: setup repair skipped"
-}
-
-# Repair antennas
-repair_antennas -iterations 3
+# Check placement
+# Antennas are not repaired here, because the kit has no ANTENNACELL (GRT-0246) and repair_antennas then leaves
+# the routes unusable for parasitics (EST-0005). They are checked after detailed routing.
 check_placement -verbose
 global_connect
-
-estimate_parasitics -global_routing
-report_stage_timing global_route_repair
-report_corner_timing global_route_repair
 write_db $build/global_route.odb

@@ -57,10 +57,30 @@ Cells              93,152      97,607        97,607
 Cell area (um2)    13,351      13,676        13,676
 ================== =========== ============= ===========
 
+Setup repair on the congested routes
+------------------------------------
+
+The incremental setup repair that fixed 237 of 238 endpoints on the first route ran for over ten minutes on the
+low-derating route without finishing its first pass, because every change reroutes through the congested corner.
+It was stopped, and ``flow/global_route.tcl`` now leaves setup repair out. The stage then ends with the setup
+figures above (WNS -49.3 ps, TNS -4.46 ns at SS).
+
+Antennas
+--------
+
+``repair_antennas`` finds no diode in the kit and warns, and after it the routes can no longer give parasitics:
+
+::
+
+    [WARNING GRT-0246] No diode with LEF class CORE ANTENNACELL found.
+    [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
+
+That run ended without writing its database. The stage now reports timing right after routing and leaves antenna
+repair out. Antennas are checked after detailed routing instead.
+
 Open
 ----
 
-Detailed routing was started on the low-derating database, with the overflow at the ``pt_in`` corner left for
-the router's own tracks. That breaks the rule of routing only from zero overflow, and is done to learn whether the
-corner routes at all. The lasting fix is in the tree, so that the ``pt_in`` and ``lb_in`` registers need no input
-hold buffers.
+Overflow is not zero, so by the flow's own rule detailed routing should wait. The lasting fix is in the tree, so
+that the ``pt_in`` and ``lb_in`` registers need no input hold buffers, and with the corner clear the setup repair
+on global routes can come back.
