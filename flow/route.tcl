@@ -2,10 +2,10 @@
 
 source $::env(FLOW_DIR)/setup.tcl
 load_stage global_route
+set_layers
 
 # Route in detail
-detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
-    -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1
 
 # Check antennas
 check_antennas -report_file $reports/antenna.rpt
