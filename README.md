@@ -16,8 +16,9 @@ pairs, logic above). It was drawn by `scripts/layout_picture.py` from that run's
 ## Status
 
 The design is **not signed off**. RTL, testbench, model, constraints and the flow through detailed placement are in
-place, and the placed design meets the setup target at the slow corner. Clock tree, routing, GDS and the whole
-`signoff` run are open.
+place, and the placed design meets the setup target at the slow corner. The clock tree is built (run 009) and global
+routing completes with 5,511 overflows, all at the north-west corner where the `pt_in` pins enter (run 010).
+Detailed routing, GDS and the whole `signoff` run are open.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -33,19 +34,24 @@ place, and the placed design meets the setup target at the slow corner. Clock tr
 | Clock-domain crossings, netlist structure | every crossing listed with its scheme | pass on the placed netlist | signoff `crossings`, `structure` on run 008 | open until routed |
 | Placed cells | about 51,000 | 81,711 | flow run 008 | missed, see below |
 | Placed setup slack at SS, func | no worse than -50 ps before the tree | -2.3 ps (TNS -4.6 ps) | flow run 008 | met |
+| Setup after global route, SS, func | 0 ps | -49.3 ps (TNS -4.46 ns) | flow run 010 | open |
+| Hold after global route, SS and FF | 0 ps | +19.8 ps and -0.1 ps | flow run 010 | open |
+| Port registers within 30 ps of the mean arrival | 30 ps | `lb_in` +22 to +68 ps at SS | flow run 009 | open |
+| Global-route overflow | 0 | 5,511 | flow run 010 | open |
 | Setup and hold after routing, every mode and corner | 0 ps | not run | | open |
 | Pre-filter flop fanout after routing | at most 24 loads | 11 (placed) | flow run 008 | open until routed |
 | SLVT share | at most 32% of cells | 0.1% (placed) | flow run 008 | open until routed |
 | Static IR drop | within 3% per rail | not run | | open |
 | DRC, LVS, antennas | clean | not run | | open |
 
-The figures come from commit `dbb2600` (flow run 008 and the bench, mutant and coverage runs on the RTL of that
-commit).
+The RTL figures come from commit `dbb2600` (bench, mutant and coverage runs; the RTL has not changed since). Flow
+runs 008 to 010 ran on the same RTL with the flow of commits `dbb2600` to `921fa5e`.
 
 `TAPS` is 1 because it gives the placed count nearest the planned 51,000. Even so the count is 60% above the plan:
 the adaptation engine's 40-bit correlators take about 51,000 cells on their own (runs/001-first-synthesis.rst and
-runs/008-taps1-placement.rst). The first clock-tree trial at `TAPS` = 2 left a hold miss of -88 ps at SS from the
-clock gates' separate subtrees (runs/004-first-clock-tree.rst), which is the next work.
+runs/008-taps1-placement.rst). The clock tree clocks the south-side `lb_in` registers late, and the `pt_in`
+registers need hold buffers beside their pins, which crowd the north-west corner (runs/009 and runs/010). Those are
+the next work.
 
 ## Tools
 
@@ -72,7 +78,7 @@ ends with a line `N passed, N failed`. `.ci/run` installs what is missing and ca
 | `make model` | Reference model studies, and the bench vectors in tests/cases |
 | `make bench` | `signoff` on the RTL: bench, coverage and mutants |
 | `make synth`, `floorplan`, `pdn`, `scan`, `global_place`, `place` | Flow stages in build/flow, each with its database |
-| `make cts`, `route`, `finish` | Later stages (not yet run on this design) |
+| `make cts`, `global_route`, `route`, `finish` | Later stages (the tree and global route have run; detailed route and GDS not yet) |
 | `make check-floorplan` | Floorplan and scan targets on the placed database |
 
 A stage is rebuilt when the content of its inputs changes. `build/` is a work folder and is never committed.
