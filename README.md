@@ -17,8 +17,9 @@ pairs, logic above). It was drawn by `scripts/layout_picture.py` from that run's
 
 The design is **not signed off**. RTL, testbench, model, constraints and the flow through detailed placement are in
 place, and the placed design meets the setup target at the slow corner. The clock tree is built (run 009) and global
-routing completes with 5,511 overflows, all at the north-west corner where the `pt_in` pins enter (run 010).
-Detailed routing, GDS and the whole `signoff` run are open.
+routing completes with 5,511 overflows, all at the north-west corner where the `pt_in` pins enter (run 010). A
+detailed route started on that global route showed 9,021 violations halfway through its first pass and did not
+finish (run 011). GDS, hand-off views and the whole `signoff` run are open.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -45,7 +46,7 @@ Detailed routing, GDS and the whole `signoff` run are open.
 | DRC, LVS, antennas | clean | not run | | open |
 
 The RTL figures come from commit `dbb2600` (bench, mutant and coverage runs; the RTL has not changed since). Flow
-runs 008 to 010 ran on the same RTL with the flow of commits `dbb2600` to `921fa5e`.
+runs 008 to 011 ran on the same RTL with the flow of commits `dbb2600` to `4c15ef4`.
 
 `TAPS` is 1 because it gives the placed count nearest the planned 51,000. Even so the count is 60% above the plan:
 the adaptation engine's 40-bit correlators take about 51,000 cells on their own (runs/001-first-synthesis.rst and
@@ -78,7 +79,9 @@ ends with a line `N passed, N failed`. `.ci/run` installs what is missing and ca
 | `make model` | Reference model studies, and the bench vectors in tests/cases |
 | `make bench` | `signoff` on the RTL: bench, coverage and mutants |
 | `make synth`, `floorplan`, `pdn`, `scan`, `global_place`, `place` | Flow stages in build/flow, each with its database |
-| `make cts`, `global_route`, `route`, `finish` | Later stages (the tree and global route have run; detailed route and GDS not yet) |
+| `make cts`, `global_route`, `route`, `finish`, `views` | Later stages and hand-off views (the tree and global route have run; detailed route, GDS and views not yet) |
+| `make signoff` | Rebuild from a clean checkout to GDS and views, then run `signoff` whole and the project's own checks |
+| `make scan-flush DB=...`, `make reset-xcheck`, `make check-final DB=...` | The project's own checks (doc/checks.rst) |
 | `make check-floorplan` | Floorplan and scan targets on the placed database |
 
 A stage is rebuilt when the content of its inputs changes. `build/` is a work folder and is never committed.
