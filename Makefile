@@ -130,7 +130,7 @@ $(VIEWS)/abomey_iqp_%.sdc: constraints/%.sdc
 
 # Sign-off from a clean checkout
 # The project's own check targets are added to SIGNOFF_CHECKS. Both parts run, and the target fails if either fails.
-SIGNOFF_CHECKS ?=
+SIGNOFF_CHECKS ?= scan-flush reset-xcheck check-final
 
 signoff:
 	git diff --quiet HEAD || { echo "signoff: commit or drop the local changes first"; exit 1; }
