@@ -29,7 +29,7 @@ finish (run 011). GDS, hand-off views and the whole `signoff` run are open.
 | Taps settled against the model | within 40,000 clocks | 17,323 | bench `test=converge` | met |
 | Bench runs on RTL | 12 pass | 12 pass | signoff `bench` | met |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | signoff `mutants` | met |
-| Coverage | 90% of lines and branches | passed | signoff `coverage` | met |
+| Coverage | 90% of lines and branches | 99.3% of lines, 99.1% of branches | signoff `coverage` | met |
 | Gate-level bench | 12 runs on the synthesized and final netlists | pass on synthesized and placed netlists | signoff `gatesim` on run 008 | open until routed |
 | Equivalence | final netlist equal to the synthesized one and to the RTL | proved for the placed netlist | signoff `equiv`, `rtl` on run 008 | open until routed |
 | Clock-domain crossings, netlist structure | every crossing listed with its scheme | pass on the placed netlist | signoff `crossings`, `structure` on run 008 | open until routed |
