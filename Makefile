@@ -28,7 +28,7 @@ RTL_FILES := $(strip \
     $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'), \
     $(wildcard rtl/*.sv))))
 
-.PHONY: all synth floorplan pdn scan global_place place cts global_route route finish views signoff ci model bench ci-flow early check-floorplan clean-flow FORCE
+.PHONY: all synth floorplan pdn scan global_place place cts global_route route eco finish views signoff ci model bench ci-flow early check-floorplan clean-flow FORCE
 
 all: place
 
@@ -41,6 +41,7 @@ place: $(B)/place.odb
 cts: $(B)/cts.odb
 global_route: $(B)/global_route.odb
 route: $(B)/route.odb
+eco: $(B)/eco.odb
 finish: $(B)/final.gds
 
 # Unpacked Liberty views
@@ -71,7 +72,9 @@ $(B)/global_route.hash: $(B)/cts.hash FORCE
 	@$(STAMP) $@ $< flow/global_route.tcl flow/corners.tcl constraints/func.sdc $(COMMON)
 $(B)/route.hash: $(B)/global_route.hash FORCE
 	@$(STAMP) $@ $< flow/route.tcl $(COMMON)
-$(B)/finish.hash: $(B)/route.hash FORCE
+$(B)/eco.hash: $(B)/route.hash FORCE
+	@$(STAMP) $@ $< flow/eco.tcl flow/corners.tcl constraints/func.sdc $(COMMON)
+$(B)/finish.hash: $(B)/eco.hash FORCE
 	@$(STAMP) $@ $< flow/finish.tcl flow/corners.tcl constraints/func.sdc $(COMMON)
 
 # Stages
@@ -95,8 +98,9 @@ $(B)/place.odb: | $(B)/global_place.odb
 $(B)/cts.odb: | $(B)/place.odb
 $(B)/global_route.odb: | $(B)/cts.odb
 $(B)/route.odb: | $(B)/global_route.odb
+$(B)/eco.odb: | $(B)/route.odb
 
-$(B)/final.odb: $(B)/finish.hash | $(B)/route.odb
+$(B)/final.odb: $(B)/finish.hash | $(B)/eco.odb
 	$(OPENROAD) flow/finish.tcl > $(B)/finish.log 2>&1 || { tail -20 $(B)/finish.log; exit 1; }
 	grep -E '^final:' $(B)/finish.log
 

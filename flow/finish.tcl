@@ -3,16 +3,17 @@
 set corners {SS FF}
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/corners.tcl
-load_stage route
+load_stage eco
 set ::clock_tree_built 1
 load_constraints
 set_propagated_clock [all_clocks]
 
 # Fill rows
-# Each Vt needs its own fillers, because the filler has to match the implant of its neighbours.
+# Each Vt needs its own fillers, because the filler has to match the implant of its neighbours. Decap cells are
+# left out, because added after routing they can break spacing to the wires.
 set fillers {}
 foreach vt {L SL} {
-    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    foreach cell {FILLER FILLERxp5} {
         lappend fillers ${cell}_ASAP7_75t_$vt
     }
 }

@@ -159,7 +159,7 @@ proc bus {name width {from 0}} {
 # Pass-through pins
 # The bus crosses the control band under the north edge, so its pins fill the top of the west and east edges.
 set top [expr {$die_height - 4.0}]
-set pin_step 0.064
+set pin_step 0.192
 place_edge_pins [concat pt_in_valid [bus pt_in_data 512]] west {M4 M6} $top -$pin_step
 place_edge_pins [concat pt_out_valid [bus pt_out_data 512]] east {M4 M6} $top -$pin_step
 

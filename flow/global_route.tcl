@@ -9,6 +9,13 @@ load_constraints
 set_parasitics
 set_layers
 
+# Split tie cells
+# Synthesis leaves single tie cells with up to 72 loads (tap_raddr[0] has 130 fF and 1.2 ns of slew), so each
+# load gets a tie cell of its own beside it.
+repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 0.5 TIEHIx1_ASAP7_75t_L/H
+detailed_placement
+
 # Repair hold left by the tree
 # This finds nothing after a tree run that met hold. On global routes the same repair reroutes after every buffer
 # and took over five minutes for its first ten, so it is done here on placement estimates.
@@ -20,15 +27,36 @@ if {[sta::worst_slack -min] < 0.0} {
 
 # Derate routing layers
 # Lower layers are derated more, because the M2 rails and the M3 pin access already take part of their tracks.
-set_global_routing_layer_adjustment M2 0.30
-set_global_routing_layer_adjustment M3 0.25
-set_global_routing_layer_adjustment M4-M7 0.10
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M7 0.15
 
 # Route globally
-# Congestion is allowed through, because the overflow left is one corner at the pt_in pins, where the input hold
-# buffers crowd in. The detailed router sees the tracks that the derating holds back.
-global_route -congestion_iterations 20 -allow_congestion -congestion_report_file $reports/congestion.rpt -verbose
+# Congestion is let through so that the stage always leaves a database to read. Detailed routing starts only
+# from a route with no overflow.
+file delete -force $reports/congestion.rpt
+global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
+report_stage_timing global_route_first
+report_corner_timing global_route_first
+
+# Repair setup on global routes
+# Each change is rerouted incrementally. A route through congestion makes every reroute slow, so the repair is
+# left to a later stage when the route overflowed.
+set overflow 0
+if {[file exists $reports/congestion.rpt]} {
+    set overflow [llength [regexp -all -inline -line {^violation type} [exec cat $reports/congestion.rpt]]]
+}
+if {[sta::worst_slack -max] < 0.0 && $overflow == 0} {
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -skip_pin_swap -repair_tns 100
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+    estimate_parasitics -global_routing
+} else {
+    puts "global_route: setup repair skipped, $overflow congested boxes"
+}
 report_stage_timing global_route
 report_corner_timing global_route
 

@@ -1,0 +1,102 @@
+# ABOMEY-IQP timing ECO
+
+set corners {SS FF}
+source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/corners.tcl
+load_stage route
+set ::clock_tree_built 1
+load_constraints
+set_parasitics
+set_layers
+set block [ord::get_db_block]
+
+# Time on extracted wires
+# The kit has one set of extraction rules, so both corners read the same SPEF.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/eco_before.spef
+foreach corner $corners {
+    read_spef -corner $corner $build/eco_before.spef
+}
+report_stage_timing eco_before
+report_corner_timing eco_before
+
+# Skip a clean database
+set setup_slack [sta::worst_slack -max]
+set hold_slack [sta::worst_slack -min]
+if {$setup_slack >= 0.0 && $hold_slack >= 0.0} {
+    puts "eco: nothing to repair"
+    write_db $build/eco.odb
+    exit
+}
+
+# Lock the placed cells
+# Only new and resized cells may then move in legalization. Each cell's master and place are kept, to find the
+# nets whose pins change.
+set locked {}
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked [$inst getName]
+    }
+}
+
+# Repair on the routed database
+# Hold keeps a 5 ps margin, for the gap between this extraction and the one at sign-off.
+global_route -start_incremental
+repair_timing -setup -skip_pin_swap -repair_tns 100
+repair_timing -hold -hold_margin 5 -allow_setup_violations
+detailed_placement
+foreach name $locked {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# Drop the wires of changed nets
+# The router keeps a net's old wire unless it is destroyed, so every net on a new, resized or moved cell is
+# routed again.
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set changed [$net getName] $net
+        }
+    }
+}
+foreach net [dict values $changed] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: [dict size $changed] nets to route again"
+global_route -end_incremental
+
+# Route the changed nets
+detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+set violations 0
+if {[file exists $reports/eco_drc.rpt]} {
+    set violations [llength [regexp -all -inline -line {^\s*violation type} [exec cat $reports/eco_drc.rpt]]]
+}
+puts "eco: router violations $violations"
+global_connect
+write_db $build/eco.odb
+
+# Report timing after the ECO
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/eco_after.spef
+foreach corner $corners {
+    read_spef -corner $corner $build/eco_after.spef
+}
+report_stage_timing eco
+report_corner_timing eco
