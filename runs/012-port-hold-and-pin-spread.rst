@@ -64,8 +64,8 @@ from the same synthesis with ``make global_route``.
 Results
 -------
 
-On the new placement the tree came out a little later and every port register group within the 30 ps window,
-``lb_in`` included, because the placer now puts the capture registers nearer their level-5 buffers:
+On the new placement the tree came out a little later, and every port register group lies within the 30 ps
+window, ``lb_in`` included. Why the south leaves are no longer late was not traced:
 
 ::
 
