@@ -9,6 +9,7 @@ load_constraints
 set_parasitics
 set_layers
 set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # Time on extracted wires
 # The kit has one set of extraction rules, so both corners read the same SPEF.
@@ -47,6 +48,52 @@ foreach inst [$block getInsts] {
 # Hold keeps a 5 ps margin, for the gap between this extraction and the one at sign-off.
 global_route -start_incremental
 repair_timing -setup -skip_pin_swap -repair_tns 100
+
+# Lend clock skew to the last setup misses
+# What repair leaves is a late launch against an early capture, such as the 62 ps between the read_re registers
+# and band_ok_reg. A capturing register whose own outputs have slack to spare gets clock buffers ahead of its clock
+# pin, one at a time, until its input meets setup with 25 ps to spare or its outputs keep only 40 ps. The spare
+# setup is for the hold buffers that the repair after it may put on the same input.
+proc worst_from {clock_pin} {
+    set paths [find_timing_paths -from $clock_pin -path_delay max -group_path_count 1]
+    if {![llength $paths]} {
+        return ""
+    }
+    return [get_property [lindex $paths 0] slack]
+}
+
+proc worst_to {endpoint} {
+    get_property [lindex [find_timing_paths -to $endpoint -path_delay max -group_path_count 1] 0] slack
+}
+
+set skew_index 0
+foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 50 -endpoint_path_count 1] {
+    set endpoint [get_property $path endpoint]
+    set register [get_cells -of_objects $endpoint]
+    set clock_pin [get_pins -quiet "[get_full_name $register]/CLK"]
+    if {$clock_pin eq "" || [worst_from $clock_pin] eq ""} {
+        continue
+    }
+    set name [get_full_name $register]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\[ \\\[ \] \\\]} $name]]
+    }
+    lassign [$inst getLocation] x y
+    set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    set start [worst_to $endpoint]
+    set count 0
+    while {[worst_to $endpoint] < 25.0 && [worst_from $clock_pin] > 40.0 && $count < 10} {
+        incr skew_index
+        incr count
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_full_name [get_nets -of_objects $clock_pin]] \
+            -load_pins $clock_pin -location $location -buffer_name eco_skew_buffer_$skew_index \
+            -net_name eco_skew_net_$skew_index
+    }
+    puts [format "eco: %s lent %d clock buffers, setup %.1f -> %.1f ps, output slack %.1f ps" $name $count \
+        $start [worst_to $endpoint] [worst_from $clock_pin]]
+}
+
 repair_timing -hold -hold_margin 5 -allow_setup_violations
 detailed_placement
 foreach name $locked {
