@@ -47,6 +47,19 @@ foreach inst [$block getInsts] {
 # Repair on the routed database
 # Hold keeps a 5 ps margin, for the gap between this extraction and the one at sign-off.
 global_route -start_incremental
+
+# Buffer the ports
+# Each port gets a buffer of its own beside its pin, so that its load and drive are those of one known cell. The
+# clock ports get a BUFx12, which also takes the long root wire off the port driver.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+foreach clock {clk hclk} {
+    set box [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu - 1.0}]
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net $clock -location [list $x $y] \
+        -buffer_name ${clock}_port_buffer -net_name ${clock}_port
+}
+
 repair_timing -setup -skip_pin_swap -repair_tns 100
 
 # Lend clock skew to the last setup misses
