@@ -22,15 +22,6 @@ foreach corner $corners {
 report_stage_timing eco_before
 report_corner_timing eco_before
 
-# Skip a clean database
-set setup_slack [sta::worst_slack -max]
-set hold_slack [sta::worst_slack -min]
-if {$setup_slack >= 0.0 && $hold_slack >= 0.0} {
-    puts "eco: nothing to repair"
-    write_db $build/eco.odb
-    exit
-}
-
 # Lock the placed cells
 # Only new and resized cells may then move in legalization. Each cell's master and place are kept, to find the
 # nets whose pins change.
