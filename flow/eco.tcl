@@ -40,16 +40,10 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # Buffer the ports
-# Each port gets a buffer of its own beside its pin, so that its load and drive are those of one known cell. The
-# clock ports get a BUFx12, which also takes the long root wire off the port driver.
+# Each data port gets a buffer of its own beside its pin, so that its load and drive are those of one known cell.
+# The clock ports already meet the root buffers of their trees.
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
-foreach clock {clk hclk} {
-    set box [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu - 1.0}]
-    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net $clock -location [list $x $y] \
-        -buffer_name ${clock}_port_buffer -net_name ${clock}_port
-}
+repair_design
 
 repair_timing -setup -skip_pin_swap -repair_tns 100
 
@@ -97,6 +91,17 @@ foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 5
     puts [format "eco: %s lent %d clock buffers, setup %.1f -> %.1f ps, output slack %.1f ps" $name $count \
         $start [worst_to $endpoint] [worst_from $clock_pin]]
 }
+
+# Time the scan inputs for hold
+# The functional constraints skip hold from the scan inputs, but in shift they have a minimum delay of zero from
+# the mean clock arrival like every other input. That check is added here, so that this repair covers both modes.
+unset_path_exceptions -hold -from [get_ports {scan_in[*]}]
+set core_scan_in {}
+for {set chain 0} {$chain < 15} {incr chain} {
+    lappend core_scan_in "scan_in\[$chain\]"
+}
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports $core_scan_in]
+set_input_delay {*}[at_mean_arrival hclk] -min 0 [get_ports {scan_in[15]}]
 
 repair_timing -hold -hold_margin 5 -allow_setup_violations
 detailed_placement

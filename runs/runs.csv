@@ -15,3 +15,4 @@ run,stage,taps,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 010,global_route,1,-49.3,-4463.2,-0.1,5511,,13676,97607,derating 0.30/0.25/0.10 with congestion allowed; hold +19.8 ps at SS and -0.1 ps at FF
 011,route,1,-49.3,-4463.2,-0.1,5511,9021,13676,97607,unfinished; 9021 violations halfway through the first detailed-routing pass; timing is at global route
 012,global_route,1,-164.3,-4149.4,-2.6,0,,13746,98579,pt_in and pt_out pins spread to 0.192 um; first route before setup repair and tie split
+013,route,1,-81.7,-81.7,-11.3,0,0,13752,98677,first complete detailed route in 27 min; extracted timing; scan-input hold, port buffers and 7 slew pins left to the ECO
