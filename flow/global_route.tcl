@@ -16,9 +16,24 @@ repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 0.5 TIEHIx1_ASAP7_75t_L/H
 detailed_placement
 
-# Repair hold left by the tree
-# This finds nothing after a tree run that met hold. On global routes the same repair reroutes after every buffer
-# and took over five minutes for its first ten, so it is done here on placement estimates.
+# Buffer the ports
+# Each data port gets a buffer of its own beside its pin, so that its load and drive are those of one known cell.
+# The clock ports already meet the root buffers of their trees.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+detailed_placement
+estimate_parasitics -placement
+repair_design
+
+# Repair setup, then lend skew
+source $::env(FLOW_DIR)/timing_fixes.tcl
+repair_timing -setup -skip_pin_swap -repair_tns 100
+lend_clock_skew global_route
+detailed_placement
+
+# Repair hold
+# Hold is repaired here on placement estimates, because on global routes the same repair reroutes after every
+# buffer and took over five minutes for its first ten.
+time_scan_inputs
 estimate_parasitics -placement
 if {[sta::worst_slack -min] < 0.0} {
     repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 30
