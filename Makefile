@@ -69,11 +69,11 @@ $(B)/place.hash: $(B)/global_place.hash FORCE
 $(B)/cts.hash: $(B)/place.hash FORCE
 	@$(STAMP) $@ $< flow/cts.tcl flow/corners.tcl constraints/func.sdc $(COMMON) -- SRAM_CLOCK_LEAD=$(SRAM_CLOCK_LEAD)
 $(B)/global_route.hash: $(B)/cts.hash FORCE
-	@$(STAMP) $@ $< flow/global_route.tcl flow/corners.tcl constraints/func.sdc $(COMMON)
+	@$(STAMP) $@ $< flow/global_route.tcl flow/timing_fixes.tcl flow/corners.tcl constraints/func.sdc $(COMMON)
 $(B)/route.hash: $(B)/global_route.hash FORCE
 	@$(STAMP) $@ $< flow/route.tcl $(COMMON)
 $(B)/eco.hash: $(B)/route.hash FORCE
-	@$(STAMP) $@ $< flow/eco.tcl flow/corners.tcl constraints/func.sdc $(COMMON)
+	@$(STAMP) $@ $< flow/eco.tcl flow/timing_fixes.tcl flow/corners.tcl constraints/func.sdc $(COMMON)
 $(B)/finish.hash: $(B)/eco.hash FORCE
 	@$(STAMP) $@ $< flow/finish.tcl flow/corners.tcl constraints/func.sdc $(COMMON)
 
