@@ -3,12 +3,13 @@ design = "design.json"
 patience = 4
 
 [vars]
+flow = "build/flow"
 stage = "final"
 
 [files]
-synth = "build/flow/synth.v"
-odb = "build/flow/$stage.odb"
-gds = "build/flow/final.gds"
+synth = "$flow/synth.v"
+odb = "$flow/$stage.odb"
+gds = "$flow/final.gds"
 
 [[mode]]
 name = "func"
