@@ -55,9 +55,11 @@ add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns 2
 # SRAM grid
 # The SRAM supply stripes run on M4 and meet the M9 straps over the macro. M8 straps are laid over the SRAMs only,
 # because over rows an M8 strap blocks the rail stacks of both nets beneath it and leaves those rails floating.
+# The M4 to M9 stacks are held to four cuts across, because a full strap-wide stack leaves an M7 pad of 1.5 um,
+# over the deck's 640 nm limit for a horizontal M7 shape (M7.W.2).
 define_pdn_grid -name sram -macro -cells fakeram_256x128 -voltage_domains CORE -halo {1.08 1.08 1.08 1.08}
 add_pdn_stripe -grid sram -layer M8 -width 1.6 -spacing 4.4 -pitch 12.0 -offset 3.0
-add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch 0.114
+add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch 0.114 -max_columns 4
 add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch 0.114
 
 pdngen
