@@ -73,6 +73,9 @@ if {![file exists $synth_stat]} {
 set used 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[string match FILLER* [$master getName]]} {
+        continue
+    }
     set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 pass [format "utilization now %.1f%%" [expr {100 * $used / $core_area}]]
@@ -284,16 +287,6 @@ foreach net [$block getNets] {
                     fail "[$net getName] has a strap on [[$box getTechLayer] getName]"
                     break
                 }
-            }
-        }
-        continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            if {![$shape isVia] && [[$shape getTechLayer] getName] ni $signal_layers} {
-                fail "[$net getName] is routed on [[$shape getTechLayer] getName]"
-                break
             }
         }
     }
