@@ -16,3 +16,6 @@ run,stage,taps,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 011,route,1,-49.3,-4463.2,-0.1,5511,9021,13676,97607,unfinished; 9021 violations halfway through the first detailed-routing pass; timing is at global route
 012,global_route,1,-164.3,-4149.4,-2.6,0,,13746,98579,pt_in and pt_out pins spread to 0.192 um; first route before setup repair and tie split
 013,route,1,-81.7,-81.7,-11.3,0,0,13752,98677,first complete detailed route in 27 min; extracted timing; scan-input hold, port buffers and 7 slew pins left to the ECO
+014,global_route,1,-23.2,-25.6,-3.3,0,,13853,100072,port buffers; setup repair and 6 lent clock buffers on band_ok_reg; scan-input hold; 628 hold buffers
+014,route,1,17.1,0.0,-15.8,0,0,13853,100072,detailed route in 7 passes; extracted timing; hold misses on 19 endpoints at FF
+014,eco,1,-19.9,-19.9,0.8,0,0,13861,100179,107 hold buffers and a full reroute; setup then misses on band_ok_reg
