@@ -58,7 +58,6 @@ module abomey_iqp #(
     logic [127:0] rb_ref;
     logic [127:0] rb_lb;
 
-    logic            channelizer_clk;
     logic            ch_valid;
     logic [143:0]    ch_bands;
     logic [SIDE-1:0] ch_side;
@@ -172,20 +171,13 @@ module abomey_iqp #(
         .rb_lb           (rb_lb)
     );
 
-    // Gate channelizer while idle
-    iqp_clock_gate u_channelizer_gate (
-        .clk         (clk),
-        .enable      (core_busy | rst),
-        .test_enable (scan_en),
-        .gated_clk   (channelizer_clk)
-    );
-
     // Channelizer
     iqp_channelizer #(
         .SIDE (SIDE)
     ) u_channelizer (
-        .clk       (channelizer_clk),
+        .clk       (clk),
         .rst       (rst),
+        .enable    (core_busy | rst),
         .in_valid  (rb_valid),
         .in_block  (rb_lb),
         .in_side   ({rb_index, rb_ref}),

@@ -82,12 +82,11 @@ module iqp_adapt_update #(
     logic [33:0]       mul_re;
     logic [33:0]       mul_im;
 
-    logic [39:0]       power_own;
+    logic [34:0]       gain_limit;
     logic              power_own_ok;
     logic              power_mirror_ok;
-    logic [39:0]       gain_abs_re;
-    logic [39:0]       gain_abs_im;
-    logic [39:0]       gain_max;
+    logic              gain_re_ok;
+    logic              gain_im_ok;
     logic              band_ok;
 
     logic [15:0]       p;
@@ -225,18 +224,21 @@ module iqp_adapt_update #(
     end
 
     // Check the signal level of the band
-    assign gain_abs_re = read_re[39] ? -read_re : read_re;
-    assign gain_abs_im = read_im[39] ? -read_im : read_im;
-    assign gain_max = (gain_abs_re > gain_abs_im) ? gain_abs_re : gain_abs_im;
+    // The band passes when both powers reach 16384 and the larger gain magnitude, times 32, reaches the own power P.
+    // For P >= 1, 32 * |g| >= P holds exactly when |g| > L with L = floor((P - 1) / 32), and |g| > L holds when
+    // g > L or ~g >= L (~g = -g - 1). L is registered with the power, so the gain step only compares, with no
+    // negation and no maximum in its path. Where P < 1 the power check already fails.
+    assign gain_re_ok = ($signed(read_re) > $signed({5'b0, gain_limit})) | ($signed(~read_re) >= $signed({5'b0, gain_limit}));
+    assign gain_im_ok = ($signed(read_im) > $signed({5'b0, gain_limit})) | ($signed(~read_im) >= $signed({5'b0, gain_limit}));
 
     always_ff @(posedge clk) begin
         if (at[POWER_IN]) begin
-            power_own <= read_re;
+            gain_limit <= 35'((read_re - 40'd1) >> 5);
             power_own_ok <= $signed(read_re) >= 40'sd16384;
             power_mirror_ok <= $signed(read_im) >= 40'sd16384;
         end
         if (at[GAIN_IN]) begin
-            band_ok <= power_own_ok & power_mirror_ok & ({gain_max, 5'b0} >= {5'b0, power_own});
+            band_ok <= power_own_ok & power_mirror_ok & (gain_re_ok | gain_im_ok);
         end
     end
 

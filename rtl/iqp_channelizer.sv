@@ -5,6 +5,7 @@ module iqp_channelizer #(
 ) (
     input  logic            clk,
     input  logic            rst,
+    input  logic            enable,     // Clock enable of every register; low while the core is idle
     input  logic            in_valid,
     input  logic [127:0]    in_block,
     input  logic [SIDE-1:0] in_side,
@@ -65,13 +66,13 @@ module iqp_channelizer #(
     always_ff @(posedge clk) begin
         if (rst) begin
             a_valid <= 1'b0;
-        end else begin
+        end else if (enable) begin
             a_valid <= in_valid;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (in_valid) begin
+        if (enable && in_valid) begin
             for (int j = 0; j < 4; j++) begin
                 a_re[j] <= rne2(sum_re[j]);
                 a_im[j] <= rne2(sum_im[j]);
@@ -95,13 +96,13 @@ module iqp_channelizer #(
     always_ff @(posedge clk) begin
         if (rst) begin
             u_valid <= 1'b0;
-        end else begin
+        end else if (enable) begin
             u_valid <= a_valid;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (a_valid) begin
+        if (enable && a_valid) begin
             for (int j = 0; j < 5; j++) begin
                 u_re[j] <= a_re[j];
                 u_im[j] <= a_im[j];
@@ -137,13 +138,13 @@ module iqp_channelizer #(
     always_ff @(posedge clk) begin
         if (rst) begin
             v_valid <= 1'b0;
-        end else begin
+        end else if (enable) begin
             v_valid <= u_valid;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (u_valid) begin
+        if (enable && u_valid) begin
             for (int b = 0; b < 8; b = b + 4) begin
                 v_re[b] <= rne2(pair_sum_re[b]);
                 v_im[b] <= rne2(pair_sum_im[b]);
@@ -194,13 +195,13 @@ module iqp_channelizer #(
     always_ff @(posedge clk) begin
         if (rst) begin
             out_valid <= 1'b0;
-        end else begin
+        end else if (enable) begin
             out_valid <= v_valid;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (v_valid) begin
+        if (enable && v_valid) begin
             out_bands <= bands;
         end
     end
@@ -211,25 +212,25 @@ module iqp_channelizer #(
     logic [SIDE-1:0] v_side;
 
     always_ff @(posedge clk) begin
-        if (in_valid) begin
+        if (enable && in_valid) begin
             a_side <= in_side;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (a_valid) begin
+        if (enable && a_valid) begin
             u_side <= a_side;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (u_valid) begin
+        if (enable && u_valid) begin
             v_side <= u_side;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (v_valid) begin
+        if (enable && v_valid) begin
             out_side <= v_side;
         end
     end

@@ -25,6 +25,9 @@ step() {
 # Check committed vectors against the model
 step model python3 model/run_all.py --check --no-studies
 
+# Prove the band level rewrite
+step proof tests/proofs/band_check.sh
+
 # Check sources, bench, coverage and mutants
 step function signoff run signoff/abomey_iqp.toml --only lock,design,bench,coverage,mutants \
     --out build/signoff/ci-function -j 4
