@@ -15,7 +15,7 @@ fi
 rm -rf "$work"
 mkdir -p "$work"
 
-# Write the netlist and the chain table
+# Write the netlist, the chain table and the flop probes
 FLUSH_DB=$database FLUSH_WORK=$work openroad -exit -no_init scripts/scan_flush.tcl > "$work/openroad.log" 2>&1 || {
     tail -20 "$work/openroad.log"
     echo "scan_flush: FAIL tracing $database"
@@ -24,7 +24,8 @@ FLUSH_DB=$database FLUSH_WORK=$work openroad -exit -no_init scripts/scan_flush.t
 grep '^scan_flush:' "$work/openroad.log"
 
 # Use another netlist when one is given
-# A hand-edited copy of the netlist is checked against the chains of the database it came from.
+# A hand-edited copy of the netlist is checked against the chains of the database it came from. Its flops must
+# keep their names, because the probes reach them by name.
 netlist=$work/netlist.v
 if [ -n "${FLUSH_NETLIST:-}" ]; then
     netlist=$FLUSH_NETLIST
@@ -53,7 +54,8 @@ verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-s
 }
 
 # Shift every chain
-"$work/obj/Vscan_flush_tb" +verilator+rand+reset+2 +verilator+seed+7 | tee "$work/sim.log" || true
+"$work/obj/Vscan_flush_tb" +verilator+rand+reset+2 +verilator+seed+7 +chain_order="$work/chain_order.txt" \
+    | tee "$work/sim.log" || true
 if ! grep -q '^scan_flush: PASS' "$work/sim.log"; then
     echo "scan_flush: FAIL $database"
     exit 1
