@@ -28,7 +28,7 @@ RTL_FILES := $(strip \
     $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'), \
     $(wildcard rtl/*.sv))))
 
-.PHONY: all synth floorplan pdn scan global_place place cts global_route route eco finish views signoff ci model bench ci-flow early check-floorplan clean-flow FORCE
+.PHONY: all synth floorplan pdn scan global_place place cts global_route route eco finish views picture signoff ci model bench ci-flow early check-floorplan clean-flow FORCE
 
 all: place
 
@@ -67,13 +67,15 @@ $(B)/global_place.hash: $(B)/scan.hash FORCE
 $(B)/place.hash: $(B)/global_place.hash FORCE
 	@$(STAMP) $@ $< flow/place.tcl constraints/func.sdc $(COMMON)
 $(B)/cts.hash: $(B)/place.hash FORCE
-	@$(STAMP) $@ $< flow/cts.tcl flow/corners.tcl constraints/func.sdc $(COMMON) -- SRAM_CLOCK_LEAD=$(SRAM_CLOCK_LEAD)
+	@$(STAMP) $@ $< flow/cts.tcl flow/shift_hold.tcl flow/timing_fixes.tcl flow/corners.tcl constraints/func.sdc \
+	    constraints/shift.sdc $(COMMON) -- SRAM_CLOCK_LEAD=$(SRAM_CLOCK_LEAD)
 $(B)/global_route.hash: $(B)/cts.hash FORCE
-	@$(STAMP) $@ $< flow/global_route.tcl flow/timing_fixes.tcl flow/corners.tcl constraints/func.sdc $(COMMON)
+	@$(STAMP) $@ $< flow/global_route.tcl flow/corners.tcl constraints/func.sdc $(COMMON)
 $(B)/route.hash: $(B)/global_route.hash FORCE
 	@$(STAMP) $@ $< flow/route.tcl $(COMMON)
 $(B)/eco.hash: $(B)/route.hash FORCE
-	@$(STAMP) $@ $< flow/eco.tcl flow/timing_fixes.tcl flow/corners.tcl constraints/func.sdc $(COMMON)
+	@$(STAMP) $@ $< flow/eco.tcl flow/shift_hold.tcl flow/timing_fixes.tcl flow/corners.tcl constraints/func.sdc \
+	    constraints/shift.sdc $(COMMON)
 $(B)/finish.hash: $(B)/eco.hash FORCE
 	@$(STAMP) $@ $< flow/finish.tcl flow/corners.tcl constraints/func.sdc $(COMMON)
 
@@ -90,6 +92,13 @@ $(B)/floorplan.odb: $(B)/floorplan.hash | $(B)/synth.v
 $(B)/%.odb: $(B)/%.hash
 	$(OPENROAD) flow/$*.tcl > $(B)/$*.log 2>&1 || { tail -20 $(B)/$*.log; exit 1; }
 	grep -E '^($*|scan|pdn):' $(B)/$*.log || true
+
+# Stages with a shift-mode hold repair
+# The functional and the shift constraints are loaded in sessions of their own, one after the other.
+$(B)/cts.odb $(B)/eco.odb: $(B)/%.odb: $(B)/%.hash
+	$(OPENROAD) flow/$*.tcl > $(B)/$*.log 2>&1 || { tail -20 $(B)/$*.log; exit 1; }
+	SHIFT_STAGE=$* $(OPENROAD) flow/shift_hold.tcl > $(B)/$*_shift.log 2>&1 || { tail -20 $(B)/$*_shift.log; exit 1; }
+	grep -E '^($*|shift):' $(B)/$*.log $(B)/$*_shift.log || true
 
 $(B)/pdn.odb: | $(B)/floorplan.odb
 $(B)/scan.odb: | $(B)/pdn.odb
@@ -131,6 +140,18 @@ $(VIEWS)/abomey_iqp.v: $(B)/final.odb
 $(VIEWS)/abomey_iqp_%.sdc: constraints/%.sdc
 	mkdir -p $(VIEWS)
 	cp $< $@
+
+# Layout picture for the README
+# The database is read as it is and never rebuilt from here. Set PICTURE_DB to draw a scratch one.
+PICTURE_DB ?= $(B)/final.odb
+PICTURE ?= doc/images/abomey_iqp_layout.png
+PICTURE_DIR ?= build/picture
+PYTHON_EXE ?= python3
+
+picture:
+	mkdir -p $(PICTURE_DIR)
+	openroad -python -exit -no_init -threads 1 scripts/layout_cells.py $(PICTURE_DB) $(PICTURE_DIR)/cells.txt
+	$(PYTHON_EXE) scripts/layout_picture.py $(PICTURE_DIR)/cells.txt $(PICTURE) | tee $(PICTURE_DIR)/units.txt
 
 # Sign-off from a clean checkout
 # The project's own check targets are added to SIGNOFF_CHECKS. Both parts run, and the target fails if either fails.

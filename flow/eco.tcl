@@ -3,22 +3,17 @@
 set corners {SS FF}
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/timing_fixes.tcl
 load_stage route
 set ::clock_tree_built 1
 load_constraints
 set_parasitics
 set_layers
 set block [ord::get_db_block]
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # Time on extracted wires
-# The kit has one set of extraction rules, so both corners read the same SPEF.
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/eco_before.spef
-foreach corner $corners {
-    read_spef -corner $corner $build/eco_before.spef
-}
+read_extraction eco_before
 report_stage_timing eco_before
 report_corner_timing eco_before
 
@@ -33,7 +28,10 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0} {
 
 # Repair on extracted wires
 # Placed cells are locked, so that only new and resized cells move in legalization. Hold keeps a 5 ps margin, for
-# the gap between this extraction and the one at sign-off.
+# the gap between this extraction and the one at sign-off. Buffer removal is off, so that every change leaves a
+# new cell or a new master behind and its nets can be found.
+set masters [cell_masters]
+global_route -start_incremental
 set locked {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -41,45 +39,20 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
-source $::env(FLOW_DIR)/timing_fixes.tcl
 repair_design
-repair_timing -setup -skip_pin_swap -repair_tns 100
-lend_clock_skew eco
-time_scan_inputs
-repair_timing -hold -hold_margin 5 -allow_setup_violations
+repair_timing -setup -skip_pin_swap -skip_buffer_removal -repair_tns 100
+repair_timing -hold -hold_margin 5 -allow_setup_violations -skip_buffer_removal
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 
-# Route again
-# An incremental detailed route on this database stopped with 2.3 million markers and a connectivity error, so
-# every signal wire is destroyed and the whole design is routed again from a new global route.
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4-M7 0.15
-global_route -congestion_iterations 50 -congestion_report_file $reports/eco_congestion.rpt
-
-# Route in detail
-detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
-set violations 0
-if {[file exists $reports/eco_drc.rpt]} {
-    set violations [llength [regexp -all -inline -line {^\s*violation type} [exec cat $reports/eco_drc.rpt]]]
-}
-puts "eco: router violations $violations"
+# Route the changes
+route_changes eco [changed_nets $masters]
 global_connect
 write_db $build/eco.odb
 
 # Report timing after the ECO
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/eco_after.spef
-foreach corner $corners {
-    read_spef -corner $corner $build/eco_after.spef
-}
+read_extraction eco_after
 report_stage_timing eco
 report_corner_timing eco

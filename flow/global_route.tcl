@@ -24,16 +24,13 @@ detailed_placement
 estimate_parasitics -placement
 repair_design
 
-# Repair setup, then lend skew
-source $::env(FLOW_DIR)/timing_fixes.tcl
+# Repair setup
 repair_timing -setup -skip_pin_swap -repair_tns 100
-lend_clock_skew global_route
 detailed_placement
 
 # Repair hold
 # Hold is repaired here on placement estimates, because on global routes the same repair reroutes after every
-# buffer and took over five minutes for its first ten.
-time_scan_inputs
+# buffer and took over five minutes for its first ten. The shift mode had its own repair after the clock tree.
 estimate_parasitics -placement
 if {[sta::worst_slack -min] < 0.0} {
     repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 30

@@ -1,62 +1,61 @@
-# Timing fixes shared by the global-route and ECO stages
+# Timing fixes shared by the ECO stages
 
-# Lend clock skew to the last setup misses
-# What repair leaves is a late launch against an early capture, such as the 62 ps between the read_re registers
-# and band_ok_reg. A capturing register whose own outputs have slack to spare gets clock buffers ahead of its clock
-# pin, one at a time, until its input meets setup with 25 ps to spare or its outputs keep only 40 ps. The spare
-# setup is for the hold buffers that the repair after it may put on the same input.
-proc worst_from {clock_pin} {
-    set paths [find_timing_paths -from $clock_pin -path_delay max -group_path_count 1]
-    if {![llength $paths]} {
-        return ""
+# Record every cell and its master
+proc cell_masters {} {
+    set masters {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
     }
-    return [get_property [lindex $paths 0] slack]
+    return $masters
 }
 
-proc worst_to {endpoint} {
-    get_property [lindex [find_timing_paths -to $endpoint -path_delay max -group_path_count 1] 0] slack
-}
-
-proc lend_clock_skew {stage} {
-    set block [ord::get_db_block]
-    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    set index 0
-    foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 50 -endpoint_path_count 1] {
-        set endpoint [get_property $path endpoint]
-        set register [get_cells -of_objects $endpoint]
-        set clock_pin [get_pins -quiet "[get_full_name $register]/CLK"]
-        if {$clock_pin eq "" || [worst_from $clock_pin] eq ""} {
+# Find the nets of new and resized cells
+# Repair runs with buffer removal off, so every change is a new cell or a new master on an old one.
+proc changed_nets {masters} {
+    set nets {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
             continue
         }
-        set name [get_full_name $register]
-        set inst [$block findInst $name]
-        if {$inst eq "NULL"} {
-            set inst [$block findInst [string map {\[ \\\[ \] \\\]} $name]]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set nets [$net getName] $net
+            }
         }
-        lassign [$inst getLocation] x y
-        set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-        set start [worst_to $endpoint]
-        set count 0
-        while {[worst_to $endpoint] < 25.0 && [worst_from $clock_pin] > 40.0 && $count < 10} {
-            incr index
-            incr count
-            insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $clock_pin -location $location \
-                -buffer_name ${stage}_skew_buffer_$index -net_name ${stage}_skew_net_$index
-        }
-        puts [format "%s: %s lent %d clock buffers, setup %.1f -> %.1f ps, output slack %.1f ps" $stage $name \
-            $count $start [worst_to $endpoint] [worst_from $clock_pin]]
     }
+    return [dict values $nets]
 }
 
-# Time the scan inputs for hold
-# The functional constraints skip hold from the scan inputs, but in shift they have a minimum delay of zero from
-# the mean clock arrival like every other input. That check is added here, so that hold repair covers both modes.
-proc time_scan_inputs {} {
-    unset_path_exceptions -hold -from [get_ports {scan_in[*]}]
-    set core_scan_in {}
-    for {set chain 0} {$chain < 15} {incr chain} {
-        lappend core_scan_in "scan_in\[$chain\]"
+# Route the changed nets again
+# The wires of the changed nets are destroyed, global routing updates only the nets that changed since
+# start_incremental, and the detailed router keeps every other wire as it is.
+proc route_changes {stage nets} {
+    set start [clock seconds]
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
     }
-    set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports $core_scan_in]
-    set_input_delay {*}[at_mean_arrival hclk] -min 0 [get_ports {scan_in[15]}]
+    puts "$stage: [llength $nets] nets to route again"
+    global_route -end_incremental -congestion_report_file $::reports/${stage}_congestion.rpt
+    detailed_route -output_drc $::reports/${stage}_drc.rpt -droute_end_iter 64 -verbose 1
+    set violations 0
+    if {[file exists $::reports/${stage}_drc.rpt]} {
+        set violations [llength [regexp -all -inline -line {^\s*violation type} [exec cat $::reports/${stage}_drc.rpt]]]
+    }
+    puts "$stage: router violations $violations, incremental route [expr {[clock seconds] - $start}] s"
+    return $violations
+}
+
+# Read extracted wires
+# The kit has one set of extraction rules, so both corners read the same SPEF.
+proc read_extraction {name} {
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    write_spef $::build/$name.spef
+    foreach corner $::corners {
+        read_spef -corner $corner $::build/$name.spef
+    }
 }
