@@ -207,6 +207,105 @@ puts $file [join $tree_report "\n"]
 close $file
 report_clock_skew > $reports/cts_skew.txt
 
+# Reorder the scan chains by clock arrival
+# Chains were stitched by location before the tree, so about 2,400 links ran from an early leaf to a late one and
+# needed hold buffers. Each chain keeps its flops and its path, but is cut into windows of 32 neighbours, and each
+# window is ordered from the latest clock arrival to the earliest. A link inside a window then never captures on
+# a later clock than it launches on, and only the link between two windows can.
+proc chain_flops {chain} {
+    set flops {}
+    set net [[$::block findBTerm "scan_out\[$chain\]"] getNet]
+    while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]] > 0 && [[lindex [$net getBTerms] 0] getIoType] eq "INPUT"} {
+            break
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            error "cts: chain $chain ends without a driver"
+        }
+        set inst [$driver getInst]
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+            lappend flops $inst
+            set net [[$inst findITerm SI] getNet]
+        } elseif {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            error "cts: chain $chain passes through [$inst getName]"
+        }
+    }
+    return [lreverse $flops]
+}
+
+# Remove buffers left without loads
+# The tree's dummy loads have no output net and stay.
+proc remove_dangling_buffers {} {
+    set removed 1
+    set count 0
+    while {$removed} {
+        set removed 0
+        foreach inst [$::block getInsts] {
+            if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+                continue
+            }
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL" && [llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
+                odb::dbInst_destroy $inst
+                odb::dbNet_destroy $output
+                incr count
+                set removed 1
+            }
+        }
+    }
+    return $count
+}
+
+# Time every clock pin
+foreach clock {clk hclk} {
+    ::clock_arrival::measure $clock
+}
+set window 32
+set moved 0
+for {set chain 0} {$chain < 16} {incr chain} {
+    set flops [chain_flops $chain]
+    set last [lindex $flops end]
+    set order {}
+    for {set start 0} {$start < [llength $flops]} {incr start $window} {
+        set timed {}
+        foreach flop [lrange $flops $start [expr {$start + $window - 1}]] {
+            lappend timed [list $flop [arrival_at "[$flop getName]/CLK" SS]]
+        }
+        foreach item [lsort -real -decreasing -index 1 $timed] {
+            lappend order [lindex $item 0]
+        }
+    }
+
+    # Keep the last flop
+    # The chain's last flop was chosen so that no synchronizer first stage drives a scan output.
+    set order [concat [lsearch -all -inline -not -exact $order $last] [list $last]]
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    foreach flop $order {
+        set si [$flop findITerm SI]
+        if {[$si getNet] ne $net} {
+            $si disconnect
+            $si connect $net
+            incr moved
+        }
+        set net [[$flop findITerm QN] getNet]
+    }
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    if {[$port getNet] ne $net} {
+        $port disconnect
+        $port connect $net
+    }
+}
+puts "cts: $moved scan inputs reconnected, [remove_dangling_buffers] buffers left without loads removed"
+estimate_parasitics -placement
+
 # Repair after the tree
 # Hold is repaired with both corners loaded and a 10 ps margin, for the gap between placement estimates and
 # extracted wires. Setup violations are allowed during hold repair, because otherwise it stops with RSZ-0064 at

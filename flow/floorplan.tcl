@@ -156,19 +156,24 @@ proc bus {name width {from 0}} {
     return $bits
 }
 
-# Pass-through pins
-# The bus crosses the control band under the north edge, so its pins fill the top of the west and east edges.
+# Pass-through and subcarrier pins
+# The pre-filter lanes take the edge beside the pre-filter band, so that the mirror exchange stays inside that band.
+# The pass-through bus fills the edge above them, beside the control band, and continues below them beside the
+# adaptation band, so that none of its nets crosses the pre-filter band.
 set top [expr {$die_height - 4.0}]
 set pin_step 0.192
-place_edge_pins [concat pt_in_valid [bus pt_in_data 512]] west {M4 M6} $top -$pin_step
-place_edge_pins [concat pt_out_valid [bus pt_out_data 512]] east {M4 M6} $top -$pin_step
+set pt_in_pins [concat pt_in_valid [bus pt_in_data 512]]
+set pt_out_pins [concat pt_out_valid [bus pt_out_data 512]]
+set control_pins [expr {int(26.0 / $pin_step)}]
+place_edge_pins [lrange $pt_in_pins 0 [expr {$control_pins - 1}]] west {M4 M6} $top -$pin_step
+place_edge_pins [lrange $pt_out_pins 0 [expr {$control_pins - 1}]] east {M4 M6} $top -$pin_step
 
 # Subcarrier pins by mirror pair
 # Lanes are stacked in pair order 0, 7, 1, 6, 2, 5, 3, 4, and each stream's input and output pins share one lane
 # slot, so the mirror exchange stays between neighbouring lanes.
 set lane_step 0.192
 set lane_height [expr {21 * $lane_step}]
-set lane_top [expr {$top - 513 * $pin_step - 4.0}]
+set lane_top [expr {$top - $control_pins * $pin_step - 2.0}]
 place_edge_pins sc_in_valid west {M4 M6} $lane_top 0
 place_edge_pins iq_out_valid east {M4 M6} $lane_top 0
 set slot 0
@@ -178,6 +183,14 @@ foreach stream {0 7 1 6 2 5 3 4} {
     place_edge_pins [bus iq_out_data 20 [expr {20 * $stream}]] east {M4 M6} $slot_top -$lane_step
     incr slot
 }
+
+# Rest of the pass-through below the lanes
+set lower_top [expr {$lane_top - 1.0 - 8 * $lane_height - 2.0}]
+place_edge_pins [lrange $pt_in_pins $control_pins end] west {M4 M6} $lower_top -$pin_step
+place_edge_pins [lrange $pt_out_pins $control_pins end] east {M4 M6} $lower_top -$pin_step
+puts [format "floorplan: pass-through pins from %.1f to %.1f and %.1f to %.1f um, lanes from %.1f um" $top \
+    [expr {$top - $control_pins * $pin_step}] $lower_top \
+    [expr {$lower_top - (513 - $control_pins) * $pin_step}] $lane_top]
 
 # Loopback pins
 # The loopback input enters the south edge through the three SRAM channels, a third in each.
