@@ -146,3 +146,85 @@ designers, which the specification carries. P4 at ``TAPS`` = 3 needs LVT cells.
 The SRAMs' early clock shrinks to about 29 ps at the fast corner, so hold
 buffers are still needed. Every SRAM channel needs its own M9 strap of each
 supply net, with stacks no more than about 60 um apart.
+
+Implementation findings
+=======================
+
+The first routed run (run 014) was read against the plan, with its scripts and
+reports. Each finding below has its failing case from that run, the fix, and
+the run or test that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R-1
+     - The core tree had 492 ps of insertion and 199 ps of skew at SS. The
+       channelizer's flops sat behind ``u_channelizer_gate`` and the gates
+       that synthesis added inside it, so the tree builder delayed every
+       other branch to meet that double gate. The 5% derate on that depth
+       made the port inputs need several thousand hold buffers, and the
+       routed count reached 100,179 cells.
+     - Medium
+     - The channelizer runs on ``clk`` with a register enable, so no gate sits
+       behind another. The scan chains are reordered by clock arrival after
+       the tree, and the loopback port registers are hung near the mean.
+       The insertion left is set by the gated groups of about 280 flops,
+       whose two-level subtrees the builder balances with delay buffers.
+     - runs 015 and 016, signoff ``clocks``
+   * - R-2
+     - ``band_ok_reg`` met setup only because clock buffers were lent ahead
+       of its clock pin after routing. Its cone negated, compared and
+       maximized two 40-bit gains in one clock.
+     - Medium
+     - The limit floor((P - 1) / 32) is registered with the power, and the
+       gain step only compares each part with it. A SAT proof shows that
+       this equals the ratio rule for every input. The lending step is gone.
+     - ``tests/proofs/band_check.sh``, bench ``converge``, signoff ``slack``
+   * - R-3
+     - The ECO destroyed every signal wire and routed the whole design again,
+       so slack moved by 37 ps between two routes of one netlist, and the
+       stage took about 40 minutes.
+     - Medium
+     - The ECO records every cell's master, repairs with buffer removal off,
+       destroys the wires of the new and resized cells' nets only, and routes
+       them between ``global_route -start_incremental`` and
+       ``-end_incremental`` and one ``detailed_route``.
+     - run 016
+   * - R-4
+     - Hold in shift was repaired only for the scan inputs, by adding their
+       constraints to the functional SDC, and ``scan_in[14]`` missed by
+       6.1 ps at FF.
+     - Medium
+     - After the tree and after the ECO, a session of its own loads
+       ``constraints/shift.sdc`` and repairs hold in shift.
+     - runs 015 and 016, signoff ``slack`` in ``shift``
+   * - R-5
+     - 46 M7.W.2 markers on the 14-cut M4-to-M9 via stacks of the SRAM grid.
+     - High
+     - The SRAM grid's stacks have at most four cuts across.
+     - run 016, signoff ``drc`` and ``ir``
+   * - R-6
+     - The README's picture showed the filled GDS, so nothing showed where
+       the units sat. Drawn by unit, the pre-filter ran down the west edge
+       from y = 94 to 207 um, because its pins lay below the pass-through
+       pins, beside the adaptation band.
+     - Low
+     - The picture is drawn from the database by unit. The pre-filter lanes'
+       pins moved beside the pre-filter band, with the pass-through pins
+       above and below them, and the pre-filter now places in its band.
+     - ``make picture``, run 016
+   * - R-7
+     - Two flops swapped inside one chain passed the scan flush, and an AHB
+       phase register without reset passed the four-state check because of
+       X-optimism in a case statement.
+     - Medium
+     - The flush compares every flop with the bit its chain position
+       predicts. The four-state check also runs on the synthesized netlist.
+     - ``make scan-flush``, ``make reset-xcheck``, each seen to fail on that
+       input

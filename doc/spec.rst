@@ -84,6 +84,42 @@ behind the wrappers listed here. The cell counts are the plan for
 The units add to about 50,000 synthesized cells. Clock tree, hold and repair
 buffers take the placed count past 51,000.
 
+The first synthesis at full size showed these counts to be low. The planned
+size is corrected to about 82,000 placed cells at ``TAPS`` = 1, of which the
+adaptation engine takes about 51,000, because its 40-bit correlators and
+normalizer are larger than the estimate assumed. The earlier plan of 51,000
+placed cells stays listed as a miss in the sign-off pending file
+(``placed_cells``), and the design is neither padded nor cut to meet it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Unit
+     - Synthesized, ``TAPS`` = 1
+     - Planned, ``TAPS`` = 2
+   * - Pre-filter array
+     - 13,049
+     - 13,000
+   * - Pass-through
+     - 2,054
+     - 1,100
+   * - Capture
+     - 3,571
+     - 3,500
+   * - Channelizer
+     - 4,587
+     - 3,500
+   * - Adaptation engine
+     - 51,409
+     - 26,000
+   * - Tap store
+     - 1,868
+     - 1,200
+   * - Control, crossing and infrastructure
+     - 651
+     - 1,900
+
 Taps per lane
 =============
 
@@ -478,7 +514,8 @@ scan ports have 4.0 ns in and out in ``shift``.
 The block is full scan. After synthesis every flop is replaced by an ``SDFH``
 scan flop by the project's own script, because OpenROAD's ``scan_replace`` fails
 on ASAP7. There are 16 chains, each within one clock domain and balanced within
-it. ``scan_en`` drives the SE pin of every ``ICGx1_ASAP7_75t_*`` gate and forces
+it. The chains are stitched by location after global placement and reordered
+after the clock tree (see Clock tree). ``scan_en`` drives the SE pin of every ``ICGx1_ASAP7_75t_*`` gate and forces
 every SRAM's ``ce_in`` low.
 
 Register groups with an enable are gated by Yosys ``clockgate`` through the
@@ -616,11 +653,17 @@ from the pass-through's tracks, the cell area of each band and the SRAM height.
      - Six SRAMs, three channels, 2 um keep-out above the macros
      - 84 um macro height
 
-The pass-through needs 513 east-west nets across the control band. Split as 293
-on M4 (48 nm pitch) and 220 on M6 (64 nm pitch), each on every second track,
-they need 293 x 0.096 = 28.1 um and 220 x 0.128 = 28.2 um, which sets the band
-at 28 um. The mirror exchange then runs north-south only inside the pre-filter
-band and never crosses the pass-through.
+The pass-through needs 513 east-west nets. Split as 293 on M4 (48 nm pitch) and
+220 on M6 (64 nm pitch), each on every second track, they need
+293 x 0.096 = 28.1 um and 220 x 0.128 = 28.2 um, which sets the control band at
+28 um. The pins themselves cannot be that dense. At 0.064 um the pass-through
+pins left 5,511 global-route overflows at the west corner, where the port
+buffers and the hold buffers of the first flop column crowd the pins, and at
+0.192 um they route cleanly but need 98.5 um of each side edge. The first
+135 pins of each side therefore fill the edge beside the control band, and the
+other 378 continue below the pre-filter lanes, beside the adaptation band. No
+pass-through net crosses the pre-filter band, and the mirror exchange runs
+north-south inside that band only.
 
 The ``sc_in`` and ``iq_out`` pins are ordered by pair, (0,7), (1,6), (2,5),
 (3,4), so the two lanes of a pair are neighbours and the exchange between them
@@ -659,11 +702,13 @@ Pins
      - Pins
      - Layers
    * - West
-     - ``sc_in_*`` (pre-filter band), ``pt_in_*`` (control band)
+     - ``sc_in_*`` (pre-filter band), ``pt_in_*`` (control band and upper
+       adaptation band)
      - 642
      - M4, M6
    * - East
-     - ``iq_out_*`` (pre-filter band), ``pt_out_*`` (control band)
+     - ``iq_out_*`` (pre-filter band), ``pt_out_*`` (control band and upper
+       adaptation band)
      - 674
      - M4, M6
    * - South

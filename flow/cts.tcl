@@ -55,6 +55,24 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Take the loopback port registers off the tree
+# The loopback registers stand in the SRAM channels at the far end of the tree from the north clock pin, where
+# the register tree arrives up to 65 ps after its mean. Sign-off holds port registers to 50 ps of the mean, so the
+# ungated ones are hung back in groups at a point of the tree near the mean.
+set clock_net [$block findNet clk]
+set loopback_pins {}
+foreach name [dict get $port_registers lb_in] {
+    set pin [$block findITerm [string map {\[ \\[ \] \\]} $name]]
+    if {$pin eq "NULL"} {
+        set pin [$block findITerm $name]
+    }
+    if {$pin ne "NULL" && [$pin getNet] eq $clock_net} {
+        lappend loopback_pins $pin
+        $pin disconnect
+    }
+}
+puts "cts: [llength $loopback_pins] loopback port registers off the tree"
+
 # Build the tree
 # The clock gates count as macro sinks here, and the tree builder delays the register tree to meet their gated
 # subtrees. Non-default rules are left off, because repair_timing stops on them later with ODB-0445.
@@ -95,7 +113,14 @@ proc report_tree {label} {
                 }
                 set offsets {}
                 foreach pin $clock_pins {
-                    lappend offsets [expr {[arrival_at $pin $corner] - $mean}]
+                    set arrival [arrival_at $pin $corner]
+                    if {$arrival ne ""} {
+                        lappend offsets [expr {$arrival - $mean}]
+                    }
+                }
+                if {![llength $offsets]} {
+                    lappend lines "$label $clock $corner: port registers $group not on the tree"
+                    continue
                 }
                 lappend lines [format "%s %s %s: port registers %s, %d, %+.1f to %+.1f ps from the mean" $label \
                     $clock $corner $group [llength $offsets] [tcl::mathfunc::min {*}$offsets] \
@@ -193,6 +218,85 @@ foreach pin $sram_pins {
     set x [expr {$pin_x + $side * round(2.0 * $dbu)}]
     set y [expr {$pin_y - round(1.0 * $dbu)}]
     puts "cts: [$sram getName] by [hang_on_tap $pin [expr {$mean - $lead - $buffer_delay}] $x $y]"
+}
+
+# Hang the loopback port registers back on the tree
+# Neighbours in one channel share a buffer, 16 to a buffer, placed at their centre. The wire from the tree to a
+# channel is long, so each group's arrival is measured and its tap chosen again, five times with 60% of the
+# error, and the group keeps the tap that came nearest the mean.
+set group_size 16
+set located {}
+foreach pin $loopback_pins {
+    lassign [[$pin getInst] getLocation] x y
+    lappend located [list $pin [expr {$x / round(20.0 * $dbu)}] $y]
+}
+set located [lsort -integer -index 2 $located]
+set located [lsort -integer -index 1 $located]
+set groups {}
+for {set start 0} {$start < [llength $located]} {incr start $group_size} {
+    set group [lrange $located $start [expr {$start + $group_size - 1}]]
+    set xs {}
+    set ys {}
+    foreach member $group {
+        lassign [[[lindex $member 0] getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    set first [lindex $group 0 0]
+    puts "cts: [llength $group] loopback registers by [hang_on_tap $first [expr {$mean - $buffer_delay}] $x $y]"
+    set buffer [$block findInst clock_tap_buffer_$buffer_count]
+    set net [[$buffer findITerm Y] getNet]
+    foreach member [lrange $group 1 end] {
+        [lindex $member 0] connect $net
+    }
+    lappend groups [list $buffer [lmap member $group {lindex $member 0}] [expr {$mean - $buffer_delay}] $x $y 0.0 ""]
+}
+
+proc group_arrival {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [arrival_at "[[$pin getInst] getName]/CLK" SS]}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+
+for {set pass 1} {$pass <= 6} {incr pass} {
+    estimate_parasitics -placement
+    foreach clock {clk hclk} {
+        ::clock_arrival::measure $clock
+    }
+    set mean [mean_clock_arrival clk SS]
+    set corrected {}
+    foreach group $groups {
+        lassign $group buffer pins target x y best_error best_net
+        set input [$buffer findITerm A]
+        set error [expr {[group_arrival $pins] - $mean}]
+        if {$best_net eq "" || abs($error) < abs($best_error)} {
+            set best_error $error
+            set best_net [$input getNet]
+        }
+        if {abs($error) > 5.0 && $pass < 6} {
+            set target [expr {$target - 0.6 * $error}]
+            $input disconnect
+            $input connect [lindex [choose_tap $x $y $target] 0]
+        }
+        lappend corrected [list $buffer $pins $target $x $y $best_error $best_net]
+        puts [format "cts: pass %d, %s %+.1f ps from the mean" $pass [$buffer getName] $error]
+    }
+    set groups $corrected
+}
+
+# Keep the best tap of each group
+foreach group $groups {
+    lassign $group buffer pins target x y best_error best_net
+    set input [$buffer findITerm A]
+    if {[$input getNet] ne $best_net} {
+        $input disconnect
+        $input connect $best_net
+    }
+    puts [format "cts: %s on %s, %+.1f ps from the mean" [$buffer getName] [$best_net getName] $best_error]
 }
 
 detailed_placement

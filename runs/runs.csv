@@ -1,21 +1,21 @@
-run,stage,taps,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
-001,synth,2,,,,,,27585,139326,first synthesis of the complete RTL; area includes the six SRAMs at their Liberty area (8260)
-001,synth,1,,,,,,21256,93672,same RTL with TAPS = 1 in a scratch build
-001,synth,3,,,,,,33991,186464,same RTL with TAPS = 3 in a scratch build
-002,place,2,-5.2,-68.7,-6.3,,,21187,144585,placed at SS with ideal clocks; 27 endpoints fail; area is standard cells without taps
-003,check,2,,,,,,,,floorplan check fails on a database with sc_in_data[0] moved to the north edge
-004,cts,2,-9.6,-24.6,-88.2,,,22814,160986,clock tree trial on the run 002 database; port registers clocked 141 ps after the mean; about 10800 hold buffers
-005,synth,2,,,,,,24190,114824,synthesis after the adaptation engine dropped its separate Booth and compressor modules
-006,early,2,,,,,,,,early sign-off on the run 002 global placement passes after the func scan ports moved to set_max_delay
-007,synth,1,,,,,,19049,77130,synthesis at TAPS = 1 after the TAPS change; SRAMs at their Liberty area (8260)
-008,place,1,-2.3,-4.6,-6.4,,,12209,81711,placed at SS with ideal clocks after the TAPS change; 6 endpoints fail
-009,cts,1,-24.4,-24.4,-75.5,,,13351,93152,tree with SRAMs hung 50 ps early; lb_in registers +22 to +68 ps from the mean at SS; hold repair stopped at RSZ-0064 without -allow_setup_violations
-010,global_route,1,-51.2,-4282.0,-65.6,0,,13351,93152,first global route on the run 009 tree; hold repair on global routes too slow and stopped
-010,global_route,1,,,,11312,,13676,97607,after 4455 hold buffers ahead of routing; GRT-0116 at 0.45/0.35/0.15 derating with all overflow at the pt_in corner
-010,global_route,1,-49.3,-4463.2,-0.1,5511,,13676,97607,derating 0.30/0.25/0.10 with congestion allowed; hold +19.8 ps at SS and -0.1 ps at FF
-011,route,1,-49.3,-4463.2,-0.1,5511,9021,13676,97607,unfinished; 9021 violations halfway through the first detailed-routing pass; timing is at global route
-012,global_route,1,-164.3,-4149.4,-2.6,0,,13746,98579,pt_in and pt_out pins spread to 0.192 um; first route before setup repair and tie split
-013,route,1,-81.7,-81.7,-11.3,0,0,13752,98677,first complete detailed route in 27 min; extracted timing; scan-input hold, port buffers and 7 slew pins left to the ECO
-014,global_route,1,-23.2,-25.6,-3.3,0,,13853,100072,port buffers; setup repair and 6 lent clock buffers on band_ok_reg; scan-input hold; 628 hold buffers
-014,route,1,17.1,0.0,-15.8,0,0,13853,100072,detailed route in 7 passes; extracted timing; hold misses on 19 endpoints at FF
-014,eco,1,-19.9,-19.9,0.8,0,0,13861,100179,107 hold buffers and a full reroute; setup then misses on band_ok_reg
+run,stage,taps,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,hold_buffers,clock_buffers,note
+001,synth,2,,,,,,27585,139326,,,first synthesis of the complete RTL; area includes the six SRAMs at their Liberty area (8260)
+001,synth,1,,,,,,21256,93672,,,same RTL with TAPS = 1 in a scratch build
+001,synth,3,,,,,,33991,186464,,,same RTL with TAPS = 3 in a scratch build
+002,place,2,-5.2,-68.7,-6.3,,,21187,144585,,,placed at SS with ideal clocks; 27 endpoints fail; area is standard cells without taps
+003,check,2,,,,,,,,,,floorplan check fails on a database with sc_in_data[0] moved to the north edge
+004,cts,2,-9.6,-24.6,-88.2,,,22814,160986,,,clock tree trial on the run 002 database; port registers clocked 141 ps after the mean; about 10800 hold buffers
+005,synth,2,,,,,,24190,114824,,,synthesis after the adaptation engine dropped its separate Booth and compressor modules
+006,early,2,,,,,,,,,,early sign-off on the run 002 global placement passes after the func scan ports moved to set_max_delay
+007,synth,1,,,,,,19049,77130,,,synthesis at TAPS = 1 after the TAPS change; SRAMs at their Liberty area (8260)
+008,place,1,-2.3,-4.6,-6.4,,,12209,81711,,,placed at SS with ideal clocks after the TAPS change; 6 endpoints fail
+009,cts,1,-24.4,-24.4,-75.5,,,13351,93152,,,tree with SRAMs hung 50 ps early; lb_in registers +22 to +68 ps from the mean at SS; hold repair stopped at RSZ-0064 without -allow_setup_violations
+010,global_route,1,-51.2,-4282.0,-65.6,0,,13351,93152,,,first global route on the run 009 tree; hold repair on global routes too slow and stopped
+010,global_route,1,,,,11312,,13676,97607,,,after 4455 hold buffers ahead of routing; GRT-0116 at 0.45/0.35/0.15 derating with all overflow at the pt_in corner
+010,global_route,1,-49.3,-4463.2,-0.1,5511,,13676,97607,,,derating 0.30/0.25/0.10 with congestion allowed; hold +19.8 ps at SS and -0.1 ps at FF
+011,route,1,-49.3,-4463.2,-0.1,5511,9021,13676,97607,,,unfinished; 9021 violations halfway through the first detailed-routing pass; timing is at global route
+012,global_route,1,-164.3,-4149.4,-2.6,0,,13746,98579,,,pt_in and pt_out pins spread to 0.192 um; first route before setup repair and tie split
+013,route,1,-81.7,-81.7,-11.3,0,0,13752,98677,,,first complete detailed route in 27 min; extracted timing; scan-input hold, port buffers and 7 slew pins left to the ECO
+014,global_route,1,-23.2,-25.6,-3.3,0,,13853,100072,,,port buffers; setup repair and 6 lent clock buffers on band_ok_reg; scan-input hold; 628 hold buffers
+014,route,1,17.1,0.0,-15.8,0,0,13853,100072,,,detailed route in 7 passes; extracted timing; hold misses on 19 endpoints at FF
+014,eco,1,-19.9,-19.9,0.8,0,0,13861,100179,,,107 hold buffers and a full reroute; setup then misses on band_ok_reg
