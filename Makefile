@@ -72,7 +72,8 @@ $(B)/cts.hash: $(B)/place.hash FORCE
 $(B)/global_route.hash: $(B)/cts.hash FORCE
 	@$(STAMP) $@ $< flow/global_route.tcl flow/corners.tcl constraints/func.sdc $(COMMON)
 $(B)/route.hash: $(B)/global_route.hash FORCE
-	@$(STAMP) $@ $< flow/route.tcl $(COMMON)
+	@$(STAMP) $@ $< flow/route.tcl flow/shift_hold.tcl flow/timing_fixes.tcl flow/corners.tcl constraints/func.sdc \
+	    constraints/shift.sdc $(COMMON)
 $(B)/eco.hash: $(B)/route.hash FORCE
 	@$(STAMP) $@ $< flow/eco.tcl flow/shift_hold.tcl flow/timing_fixes.tcl flow/corners.tcl constraints/func.sdc \
 	    constraints/shift.sdc $(COMMON)
@@ -99,6 +100,12 @@ $(B)/cts.odb $(B)/eco.odb: $(B)/%.odb: $(B)/%.hash
 	$(OPENROAD) flow/$*.tcl > $(B)/$*.log 2>&1 || { tail -20 $(B)/$*.log; exit 1; }
 	SHIFT_STAGE=$* $(OPENROAD) flow/shift_hold.tcl > $(B)/$*_shift.log 2>&1 || { tail -20 $(B)/$*_shift.log; exit 1; }
 	grep -E '^($*|shift):' $(B)/$*.log $(B)/$*_shift.log || true
+
+# Routing after a shift-mode hold repair on the global routes
+$(B)/route.odb: $(B)/route.hash
+	SHIFT_STAGE=route $(OPENROAD) flow/shift_hold.tcl > $(B)/route_shift.log 2>&1 || { tail -20 $(B)/route_shift.log; exit 1; }
+	$(OPENROAD) flow/route.tcl > $(B)/route.log 2>&1 || { tail -20 $(B)/route.log; exit 1; }
+	grep -E '^(route|shift):' $(B)/route_shift.log $(B)/route.log || true
 
 $(B)/pdn.odb: | $(B)/floorplan.odb
 $(B)/scan.odb: | $(B)/pdn.odb

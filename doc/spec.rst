@@ -525,6 +525,61 @@ as ``if (en || rst) q <= rst ? '0 : d;``, so that the gate can still be
 inferred and the reset still reaches the flop. Every flop uses a synchronous
 reset or none, so every flop can be scanned.
 
+Clock tree
+----------
+
+Each clock is one tree from its north pin, built by the tree builder with
+BUFx4, BUFx8 and BUFx12 and routed on M4 to M7. Placement estimates take the
+clock wires as M5. Every gate drives flops and no gate sits behind another,
+because the channelizer runs on ``clk`` with a register enable. Global
+placement puts each gate beside its flops.
+
+The builder treats the gates as sinks with their own subtrees and delays the
+shallower branches to meet the deepest. The deepest gated branch sets the
+insertion, as the table shows for the latest flop of run 015 at SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Stage
+     - Delay at SS
+   * - Clock port with its modelled BUFx2 driver
+     - 90 ps
+   * - Root and two trunk levels of BUFx12
+     - 137 ps
+   * - Four delay buffers that balance the gate subtrees
+     - 150 ps
+   * - Leaf BUFx8
+     - 41 ps
+   * - ``ICGx1``
+     - 25 ps
+   * - Two buffer levels under a gate of about 280 flops
+     - 53 ps
+   * - Insertion
+     - 496 ps
+
+Without the delay buffers and with one buffer level under every gate, the same
+path takes about 320 ps, the figure expected for a BUFx12 tree with M5 wires at
+this size. The four channelizer gate groups of about 280 flops and the eight
+of 64 keep the gated subtrees two levels deep, so the delay buffers stay. The
+ungated register tree has six levels and three delay buffers ahead of it, and
+arrives within about 100 ps of the gated branches at SS.
+
+Three points of the tree are set by script after it is built:
+
+* The SRAM clock pins are hung on a tap 50 ps ahead of the mean arrival, so
+  that their write data keeps hold margin.
+* The 129 loopback port registers stand in the SRAM channels, at the far end
+  of the tree, where the register tree arrives up to 65 ps after its mean.
+  They are taken off the tree before it is built and hung back in groups of
+  16, each with its own buffer. Each group's arrival is measured, and its tap
+  is chosen again five times, so that the group ends within about 15 ps of the
+  mean.
+* The scan chains, stitched by location before the tree, are reordered in
+  windows of 32 neighbours from the latest clock arrival to the earliest. This
+  cut the scan links with less than 10 ps of hold slack from 2,447 to 779.
+
 Resets and domain crossing
 ==========================
 

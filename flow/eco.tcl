@@ -28,10 +28,7 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0} {
 
 # Repair on extracted wires
 # Placed cells are locked, so that only new and resized cells move in legalization. Hold keeps a 5 ps margin, for
-# the gap between this extraction and the one at sign-off. Buffer removal is off, so that every change leaves a
-# new cell or a new master behind and its nets can be found.
-set masters [cell_masters]
-global_route -start_incremental
+# the gap between this extraction and the one at sign-off.
 set locked {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -40,15 +37,15 @@ foreach inst [$block getInsts] {
     }
 }
 repair_design
-repair_timing -setup -skip_pin_swap -skip_buffer_removal -repair_tns 100
-repair_timing -hold -hold_margin 5 -allow_setup_violations -skip_buffer_removal
+repair_timing -setup -skip_pin_swap -repair_tns 100
+repair_timing -hold -hold_margin 5 -allow_setup_violations
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 
-# Route the changes
-route_changes eco [changed_nets $masters]
+# Route again
+reroute_all eco
 global_connect
 write_db $build/eco.odb
 

@@ -1,8 +1,39 @@
 # ABOMEY-IQP detailed routing
 
+set corners {SS FF}
 source $::env(FLOW_DIR)/setup.tcl
-load_stage global_route
+source $::env(FLOW_DIR)/corners.tcl
+load_stage route_input
+set ::clock_tree_built 1
+load_constraints
+set_parasitics
 set_layers
+set block [ord::get_db_block]
+
+# Repair hold on global routes
+# Extraction after detailed routing read hold about 11 ps worse at FF than the global-route estimate (run 015), so
+# hold gets a 12 ps margin here, and the new buffers are routed globally before the detailed route.
+global_route -start_incremental
+estimate_parasitics -global_routing
+report_corner_timing route_hold_before
+if {[sta::worst_slack -min] < 12.0} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    repair_timing -hold -hold_margin 12
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+global_route -end_incremental -congestion_report_file $reports/route_congestion.rpt
+estimate_parasitics -global_routing
+report_stage_timing route_hold
+report_corner_timing route_hold
 
 # Route in detail
 detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1

@@ -5,20 +5,29 @@ source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/timing_fixes.tcl
 set stage $::env(SHIFT_STAGE)
-load_stage $stage
+set source_stage [dict get {cts cts route global_route eco eco} $stage]
+set target [dict get {cts cts route route_input eco eco} $stage]
+load_stage $source_stage
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_DIR)/../constraints/shift.sdc
 set_parasitics
 set_layers
-set routed [expr {$stage eq "eco"}]
 
 # Time the shift mode
-# Before routing the wires are estimated from placement; on the routed database they are extracted.
-if {$routed} {
-    define_process_corner -ext_model_index 0 X
-    read_extraction shift_before
-} else {
-    estimate_parasitics -placement
+# After the tree the wires are estimated from placement, ahead of detailed routing from the global routes, and on
+# the routed database they are extracted.
+switch $stage {
+    cts {
+        estimate_parasitics -placement
+    }
+    route {
+        global_route -start_incremental
+        estimate_parasitics -global_routing
+    }
+    eco {
+        define_process_corner -ext_model_index 0 X
+        read_extraction shift_before
+    }
 }
 report_stage_timing ${stage}_shift_before
 report_corner_timing ${stage}_shift_before
@@ -28,16 +37,17 @@ set hold_slack [sta::worst_slack -min]
 puts [format "shift: %s hold %.1f ps before repair" $stage $hold_slack]
 if {$hold_slack >= 0.0} {
     puts "shift: nothing to repair"
+    if {$stage eq "route"} {
+        global_route -end_incremental
+        write_db $build/$target.odb
+    }
     exit
 }
 
 # Repair hold in shift
 # Shift runs at 100 MHz, so setup has microseconds to spare and the repair cannot hurt it. The buffers serve both
-# modes, so the functional setup is checked again by the stages after this one.
-set masters [cell_masters]
-if {$routed} {
-    global_route -start_incremental
-}
+# modes, so the functional setup is checked again by the stages after this one. Ahead of detailed routing the
+# margin is 12 ps, for the gap between global-route estimates and extraction.
 set block [ord::get_db_block]
 set locked {}
 foreach inst [$block getInsts] {
@@ -46,24 +56,30 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
-repair_timing -hold -hold_margin [expr {$routed ? 5 : 10}] -skip_buffer_removal
+repair_timing -hold -hold_margin [dict get {cts 10 route 12 eco 5} $stage] -skip_buffer_removal
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
-set nets [changed_nets $masters]
-puts "shift: [llength $nets] nets changed"
 
 # Route the changes
-if {$routed} {
-    route_changes shift $nets
-    global_connect
-    write_db $build/$stage.odb
+switch $stage {
+    cts {
+        check_placement -verbose
+    }
+    route {
+        global_route -end_incremental -congestion_report_file $reports/route_shift_congestion.rpt
+        estimate_parasitics -global_routing
+    }
+    eco {
+        reroute_all shift
+    }
+}
+global_connect
+write_db $build/$target.odb
+if {$stage eq "eco"} {
     read_extraction shift_after
-} else {
-    check_placement -verbose
-    global_connect
-    write_db $build/$stage.odb
+} elseif {$stage eq "cts"} {
     estimate_parasitics -placement
 }
 report_stage_timing ${stage}_shift
