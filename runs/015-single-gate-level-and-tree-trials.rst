@@ -82,3 +82,31 @@ Hold WNS at FF, extracted (ps)           -15.8            -11.5
 ======================================== ================ ================
 
 The ``band_ok_reg`` path has no lent skew in this run, and setup was met on extracted wires with 18.6 ps.
+
+Incremental ECO
+---------------
+
+The ECO stage was run on this route with the incremental scheme: every cell's master recorded, setup and hold
+repaired with buffer removal off (108 hold endpoints at FF, 23 buffers), the wires of the 213 nets of new and
+resized cells destroyed, and those nets routed globally between ``global_route -start_incremental`` and
+``-end_incremental``. The global part worked. The detailed route did not:
+
+::
+
+    eco: 213 nets to route again
+    [INFO DRT-0157] Number of guides:     832012
+        Completing 20% with 0 violations.
+        Completing 30% with 885063 violations.
+        Completing 100% with 2297519 violations.
+    Error2: bp.y() >= ep.y()( 47385 240183 ) ( 47385 240183 )
+    Error: checkConnectivity break, net lb_in_data[123]
+    Error: net7539 19 pin not visited #guides = 133
+
+The router read the guides of all 96,268 nets, not those of the 213 changed ones, and routed every net again
+over its existing wires. The markers jump as soon as the workers reach routed regions, and the zero-length segments
+that it then reads back break the connectivity check on 10,415 nets. This is the failure of run 014 (2.3 million
+markers, ``checkConnectivity break`` on ``ahb_hwdata[8]``), seen a second time with the global route incremental.
+The ECO stage therefore routes the whole design again, as in run 014. To make a later ECO unlikely, hold is now
+repaired on the global routes, in both modes, with a 12 ps margin ahead of the detailed route, because the
+extracted hold at FF came out 11.3 ps worse than the global-route estimate in this run (-0.2 against -11.5 ps).
+A third attempt, which would remove the guides of the unchanged nets before the detailed route, was not run.
