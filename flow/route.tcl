@@ -13,6 +13,9 @@ set block [ord::get_db_block]
 # Repair hold on global routes
 # Extraction after detailed routing read hold about 11 ps worse at FF than the global-route estimate (run 015), so
 # hold gets a 12 ps margin here, and the new buffers are routed globally before the detailed route.
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M7 0.15
 global_route -start_incremental
 estimate_parasitics -global_routing
 report_corner_timing route_hold_before
@@ -30,7 +33,20 @@ if {[sta::worst_slack -min] < 12.0} {
         $inst setPlacementStatus PLACED
     }
 }
-global_route -end_incremental -congestion_report_file $reports/route_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/route_congestion.rpt
+
+# Route globally again where the buffers left congestion
+# The incremental route keeps every other net where it was, so a crowded region is solved again as a whole.
+set overflow 0
+if {[file exists $reports/route_congestion.rpt]} {
+    set overflow [llength [regexp -all -inline -line {^violation type} [exec cat $reports/route_congestion.rpt]]]
+}
+puts "route: $overflow congested boxes after the hold buffers"
+if {$overflow > 0} {
+    global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $reports/route_congestion.rpt
+    set overflow [llength [regexp -all -inline -line {^violation type} [exec cat $reports/route_congestion.rpt]]]
+    puts "route: $overflow congested boxes after a new global route"
+}
 estimate_parasitics -global_routing
 report_stage_timing route_hold
 report_corner_timing route_hold

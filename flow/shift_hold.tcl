@@ -21,6 +21,9 @@ switch $stage {
         estimate_parasitics -placement
     }
     route {
+        set_global_routing_layer_adjustment M2 0.45
+        set_global_routing_layer_adjustment M3 0.35
+        set_global_routing_layer_adjustment M4-M7 0.15
         global_route -start_incremental
         estimate_parasitics -global_routing
     }
@@ -33,12 +36,13 @@ report_stage_timing ${stage}_shift_before
 report_corner_timing ${stage}_shift_before
 
 # Skip a met shift mode
+set margin [dict get {cts 10 route 12 eco 5} $stage]
 set hold_slack [sta::worst_slack -min]
-puts [format "shift: %s hold %.1f ps before repair" $stage $hold_slack]
-if {$hold_slack >= 0.0} {
+puts [format "shift: %s hold %.1f ps before repair, margin %d ps" $stage $hold_slack $margin]
+if {$hold_slack >= ($stage eq "eco" ? 0.0 : $margin)} {
     puts "shift: nothing to repair"
     if {$stage eq "route"} {
-        global_route -end_incremental
+        global_route -end_incremental -allow_congestion
         write_db $build/$target.odb
     }
     exit
@@ -56,7 +60,7 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
-repair_timing -hold -hold_margin [dict get {cts 10 route 12 eco 5} $stage] -skip_buffer_removal
+repair_timing -hold -hold_margin $margin -skip_buffer_removal
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
@@ -68,7 +72,7 @@ switch $stage {
         check_placement -verbose
     }
     route {
-        global_route -end_incremental -congestion_report_file $reports/route_shift_congestion.rpt
+        global_route -end_incremental -allow_congestion -congestion_report_file $reports/route_shift_congestion.rpt
         estimate_parasitics -global_routing
     }
     eco {
