@@ -109,4 +109,16 @@ markers, ``checkConnectivity break`` on ``ahb_hwdata[8]``), seen a second time w
 The ECO stage therefore routes the whole design again, as in run 014. To make a later ECO unlikely, hold is now
 repaired on the global routes, in both modes, with a 12 ps margin ahead of the detailed route, because the
 extracted hold at FF came out 11.3 ps worse than the global-route estimate in this run (-0.2 against -11.5 ps).
-A third attempt, which would remove the guides of the unchanged nets before the detailed route, was not run.
+A third attempt removed the guides of every unchanged net after the incremental global route, so that the router
+read only the changed nets' guides. It failed the same way, which shows that the markers come from the existing
+wires as the router reads them back, not from routing the other nets again:
+
+::
+
+    eco3: dropped 830709 guides
+    [INFO DRT-0157] Number of guides:     1303
+        Completing 20% with 0 violations.
+        Completing 30% with 885057 violations.
+        Completing 60% with 1421695 violations.
+
+It was stopped at 60%. The incremental ECO stays open after these three attempts.
