@@ -191,11 +191,14 @@ the run or test that covers it.
        so slack moved by 37 ps between two routes of one netlist, and the
        stage took about 40 minutes.
      - Medium
-     - The ECO records every cell's master, repairs with buffer removal off,
-       destroys the wires of the new and resized cells' nets only, and routes
-       them between ``global_route -start_incremental`` and
-       ``-end_incremental`` and one ``detailed_route``.
-     - run 016
+     - Open. An incremental ECO (wires of the changed nets destroyed, those
+       nets routed between ``global_route -start_incremental`` and
+       ``-end_incremental``) failed three ways in the detailed route, with
+       885,057 markers as soon as the router reached routed regions, even
+       with only the changed nets' guides. The ECO still routes the whole
+       design, and hold is repaired on the global routes in both modes with
+       a 12 ps margin, so that the ECO is seldom needed.
+     - run 015, run 016
    * - R-4
      - Hold in shift was repaired only for the scan inputs, by adding their
        constraints to the functional SDC, and ``scan_in[14]`` missed by
