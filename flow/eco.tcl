@@ -27,8 +27,8 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0} {
 }
 
 # Repair on extracted wires
-# Placed cells are locked, so that only new and resized cells move in legalization. Hold keeps a 5 ps margin, for
-# the gap between this extraction and the one at sign-off.
+# Placed cells are locked, so that only new and resized cells move in legalization. Hold keeps a 10 ps margin,
+# because the new route moves every wire (by up to 37 ps of slack in run 014).
 set locked {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -36,9 +36,10 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
+time_scan_ports
 repair_design
 repair_timing -setup -skip_pin_swap -repair_tns 100
-repair_timing -hold -hold_margin 5 -allow_setup_violations
+repair_timing -hold -hold_margin 10 -allow_setup_violations
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED

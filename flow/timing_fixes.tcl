@@ -34,3 +34,22 @@ proc read_extraction {name} {
         read_spef -corner $corner $::build/$name.spef
     }
 }
+
+# Time the scan inputs and outputs for hold
+# The functional constraints skip hold at the scan ports, which the shift mode times from the mean clock arrival.
+# The ECO adds that check, so that its one route serves both modes. The shift session after it checks the result
+# with constraints/shift.sdc itself.
+proc time_scan_ports {} {
+    unset_path_exceptions -hold -from [get_ports {scan_in[*]}]
+    unset_path_exceptions -hold -to [get_ports {scan_out[*]}]
+    set core_in {}
+    set core_out {}
+    for {set chain 0} {$chain < 15} {incr chain} {
+        lappend core_in "scan_in\[$chain\]"
+        lappend core_out "scan_out\[$chain\]"
+    }
+    set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports $core_in]
+    set_output_delay {*}[at_mean_arrival clk] -min 0 [get_ports $core_out]
+    set_input_delay {*}[at_mean_arrival hclk] -min 0 [get_ports {scan_in[15]}]
+    set_output_delay {*}[at_mean_arrival hclk] -min 0 [get_ports {scan_out[15]}]
+}
