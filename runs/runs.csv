@@ -15,7 +15,17 @@ run,stage,taps,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,hold_buffers,cl
 010,global_route,1,-49.3,-4463.2,-0.1,5511,,13676,97607,,,derating 0.30/0.25/0.10 with congestion allowed; hold +19.8 ps at SS and -0.1 ps at FF
 011,route,1,-49.3,-4463.2,-0.1,5511,9021,13676,97607,,,unfinished; 9021 violations halfway through the first detailed-routing pass; timing is at global route
 012,global_route,1,-164.3,-4149.4,-2.6,0,,13746,98579,,,pt_in and pt_out pins spread to 0.192 um; first route before setup repair and tie split
-013,route,1,-81.7,-81.7,-11.3,0,0,13752,98677,,,first complete detailed route in 27 min; extracted timing; scan-input hold, port buffers and 7 slew pins left to the ECO
+013,route,1,-81.7,-81.7,-11.3,0,0,13752,98677,,,"first complete detailed route in 27 min; extracted timing; scan-input hold, port buffers and 7 slew pins left to the ECO"
 014,global_route,1,-23.2,-25.6,-3.3,0,,13853,100072,,,port buffers; setup repair and 6 lent clock buffers on band_ok_reg; scan-input hold; 628 hold buffers
 014,route,1,17.1,0.0,-15.8,0,0,13853,100072,,,detailed route in 7 passes; extracted timing; hold misses on 19 endpoints at FF
 014,eco,1,-19.9,-19.9,0.8,0,0,13861,100179,,,107 hold buffers and a full reroute; setup then misses on band_ok_reg
+015,synth,1,,,,,,19050,77189,,,single gate level (channelizer on clk with a register enable) and the band check without negation; 221 gates none nested
+015,place,1,0.9,0.0,-6.2,,,12163,81217,,,old pin order; ideal clocks
+015,cts,1,0.5,0.0,7.0,,,13450,94722,10600,1852,builder defaults; clk mean 432.0 ps and spread 91.6 ps at SS; 2447 scan links under 10 ps hold slack before repair
+015,global_route,1,0.5,0.0,-0.2,0,,13512,95599,,,no lent skew
+015,route,1,18.6,0.0,-11.5,0,0,13512,95599,,,extracted; band_ok_reg met without lent skew
+015,eco,1,,,,,2297519,,,23,,incremental detailed route failed (checkConnectivity breaks); not used
+016,place,1,-5.0,-5.0,-6.4,,,12160,81145,,,pins by bands; pre-filter centroid y 199 um in its band
+016,cts,1,0.2,0.0,6.8,,,13165,90790,6836,1861,lb_in registers hung near the mean (-12.8..+13.3 ps); chains reordered by arrival; 57 of the hold buffers from the shift session
+016,global_route,1,0.7,0.0,-5.2,0,,13228,91674,,,34 input and 725 output port buffers
+016,route,1,28.5,0.0,-2.5,0,0,13293,92574,900,,hold repaired on global routes with 12 ps margin (73 shift and 827 func buffers); extracted hold misses on one scan link at FF
