@@ -11,15 +11,15 @@ set_layers
 set block [ord::get_db_block]
 
 # Repair hold on global routes
-# Extraction after detailed routing read hold about 11 ps worse at FF than the global-route estimate (run 015), so
-# hold gets a 12 ps margin here, and the new buffers are routed globally before the detailed route.
+# Extraction after detailed routing read hold up to 14.5 ps worse at FF than the global-route estimate (runs 015
+# and 016), so hold gets a 20 ps margin here, and the new buffers are routed globally before the detailed route.
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-M7 0.15
 global_route -start_incremental
 estimate_parasitics -global_routing
 report_corner_timing route_hold_before
-if {[sta::worst_slack -min] < 12.0} {
+if {[sta::worst_slack -min] < 20.0} {
     set locked {}
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -27,7 +27,7 @@ if {[sta::worst_slack -min] < 12.0} {
             lappend locked $inst
         }
     }
-    repair_timing -hold -hold_margin 12
+    repair_timing -hold -hold_margin 20
     detailed_placement
     foreach inst $locked {
         $inst setPlacementStatus PLACED
