@@ -33,33 +33,6 @@ if {[sta::worst_slack -min] < 12.0} {
         $inst setPlacementStatus PLACED
     }
 }
-
-# Pad the short scan links
-# A scan link joins two leaves of the tree, and their relative arrival moves more from the global-route estimate
-# to extraction than that of other paths (one link read 14.5 ps worse in run 016). Every SI pin with less than
-# 20 ps of hold slack gets one more buffer beside it.
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set scan_pins {}
-foreach path [find_timing_paths -path_delay min -slack_max 20 -group_path_count 20000 -endpoint_path_count 1] {
-    set pin [get_property $path endpoint]
-    if {[get_property $pin lib_pin_name] eq "SI"} {
-        lappend scan_pins $pin
-    }
-}
-set padded 0
-foreach pin $scan_pins {
-    set name [get_full_name [get_cells -of_objects $pin]]
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\[ \\[ \] \\]} $name]]
-    }
-    lassign [$inst getLocation] x y
-    incr padded
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin -buffer_name scan_pad_$padded \
-        -net_name scan_pad_net_$padded -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-}
-detailed_placement
-puts "route: $padded scan links padded"
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/route_congestion.rpt
 
 # Route globally again where the buffers left congestion
