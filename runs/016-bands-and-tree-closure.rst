@@ -58,3 +58,31 @@ Cells                                      94,722       92,087       90,790
 
 The shift-mode session after the tree found -76.6 ps (the scan inputs, which the functional constraints do not
 time for hold) and repaired it with 57 buffers.
+
+Route
+-----
+
+Hold was repaired on the global routes ahead of the detailed route, first in the shift mode (73 buffers, margin
+12 ps) and then in func (827 buffers for 813 endpoints, margin 12 ps). The detailed route ended with no
+violations. On the flow's extraction the route met setup with 28.5 ps at SS and missed hold by 2.5 ps at FF on one
+endpoint, a scan link between two reordering windows:
+
+::
+
+    Startpoint: u_prefilter.g_lane[6].u_lane.g_component[0].sum_row[16]_reg
+    Endpoint: u_cdc.response_data[26]_reg
+       195.5 ^ u_prefilter.g_lane[6].u_lane.g_component[0].sum_row[16]_reg/CLK (SDFHx1_ASAP7_75t_L)
+       239.9 v u_cdc.response_data[26]_reg/SI (SDFHx1_ASAP7_75t_L)
+       229.9 ^ u_cdc.response_data[26]_reg/CLK (SDFHx1_ASAP7_75t_L)
+        -2.5   slack (VIOLATED)
+
+The global-route estimate had given this link at least 12 ps, so it moved by 14.5 ps, more than the 11.3 ps seen in
+run 015. Two fixes ahead of the detailed route were tried and stopped. A 20 ps margin on the global routes found
+8,836 endpoints to repair, and the repair, which updates the global routes after every buffer, had not finished
+its first report line after eight minutes. A buffer ahead of every scan input with under 20 ps, inserted one at a
+time with ``insert_buffer``, had not finished after 15 minutes. The ECO stage found the miss, inserted 40 hold
+buffers and started to route the whole design again, which takes about 45 minutes; it was stopped so that the
+sign-off run fitted the session.
+
+The final database is therefore the route of this run with fill, without an ECO. ``flow/route.tcl`` is the script
+that made it (commit ``cb000ce``'s version), and ``make finish`` at this commit would add the ECO's whole reroute.
