@@ -28,7 +28,7 @@ RTL_FILES := $(strip \
     $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'), \
     $(wildcard rtl/*.sv))))
 
-.PHONY: all synth floorplan pdn scan global_place place cts global_route route eco finish views picture signoff ci model bench ci-flow early check-floorplan clean-flow FORCE
+.PHONY: all synth floorplan pdn scan global_place place cts global_route route eco finish views views-readback picture signoff ci model bench ci-flow early check-floorplan clean-flow FORCE
 
 all: place
 
@@ -147,6 +147,25 @@ $(VIEWS)/abomey_iqp.v: $(B)/final.odb
 $(VIEWS)/abomey_iqp_%.sdc: constraints/%.sdc
 	mkdir -p $(VIEWS)
 	cp $< $@
+
+# Readback of the hand-off views
+# The LEF is read into OpenROAD, each Liberty into OpenSTA, and the routed block into OpenROAD at each corner for
+# its own slack at the ports, every one in a fresh session. Every session runs even when an earlier one fails.
+READBACK_LOG := $(VIEWS)/readback.log
+
+views-readback: $(VIEWS)/readback.txt
+
+$(VIEWS)/readback.txt: $(VIEW_FILES) $(B)/final.odb scripts/read_views.tcl constraints/func.sdc | $(B)/lib/.done
+	status=0; rm -f $(READBACK_LOG); \
+	sessions="lef:- lib:SS lib:FF block:SS block:FF"; \
+	for session in $$sessions; do \
+	    kind=$${session%%:*}; corner=$${session#*:}; \
+	    if [ $$kind = lib ]; then tool="sta -no_init -exit"; else tool="openroad -exit -no_init -threads 4"; fi; \
+	    READBACK=$$kind READBACK_CORNER=$$corner VIEWS_DIR=$(VIEWS) $$tool scripts/read_views.tcl >> $(READBACK_LOG) 2>&1 || \
+	        { status=1; echo "readback: FAIL $$kind $$corner session exited non-zero" >> $(READBACK_LOG); }; \
+	done; \
+	grep '^readback:' $(READBACK_LOG) | tee $@; \
+	exit $$status
 
 # Layout picture for the README
 # The database is read as it is and never rebuilt from here. Set PICTURE_DB to draw a scratch one.

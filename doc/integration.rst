@@ -10,6 +10,11 @@ views. This note gives what you need to place, clock, reset, connect and
 test the block in the chip. The ports, registers and their timing at the ports
 are given in the ABOMEY-IQP interface.
 
+The outline, pin, supply and timing figures below were read from the final
+database of run 016 and from the views written from it. That database is the
+run's detailed route with fill, without an ECO. How each figure was obtained is
+given with it.
+
 Neighbours
 ==========
 
@@ -57,6 +62,103 @@ The synthesis filter bank and the other polarization's instances align to the
 every instance. All four instances must take ``clk`` from the same clock tree so
 that their outputs stay aligned.
 
+Outline and pins
+================
+
+The block is a rectangle of 152.712 um by 244.350 um (LEF ``CLASS BLOCK``,
+origin at the lower left corner). The core inside it is 148.392 um by
+240.030 um, set in by 2.16 um on every side. The outline was fixed at RTL
+freeze and does not change.
+
+The LEF obstructs M1 to M9 and the threshold-voltage layers over the whole
+outline. The chip can therefore neither place cells nor route wires over the
+block, and it reaches the block only at its pins. Plan the chip's channels
+around the outline with room for the 642 and 674 pins of the west and east
+edges.
+
+Every signal pin is a 0.24 um deep rectangle on the die edge. The pins of the
+west, east and south edges are 0.192 um apart and those of the north edge
+0.768 um apart, and consecutive pins alternate between the two layers of their
+edge. Positions are pin centres, measured along the edge from the lower left
+corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 9 17 8 42
+
+   * - Ports
+     - Edge
+     - Layers (pins)
+     - Pins
+     - Position along the edge (um)
+   * - ``pt_in_*``
+     - West
+     - M4 257, M6 256
+     - 513
+     - y = 214.620 to 240.348 and 104.784 to 177.180
+   * - ``sc_in_*``
+     - West
+     - M4 65, M6 64
+     - 129
+     - y = 180.304 to 212.412
+   * - ``pt_out_*``
+     - East
+     - M4 257, M6 256
+     - 513
+     - y = 214.620 to 240.348 and 104.784 to 177.180
+   * - ``iq_out_*``
+     - East
+     - M4 81, M6 80
+     - 161
+     - y = 179.536 to 212.412
+   * - ``lb_in_*``
+     - South
+     - M5 66, M7 63
+     - 129
+     - x = 22.860 to 30.924, 72.252 to 80.316 and 121.692 to 129.756
+   * - ``scan_in``, ``scan_en``
+     - North
+     - M5 9, M7 8
+     - 17
+     - x = 29.100 to 41.388
+   * - ``hresetn``, AHB-Lite inputs
+     - North
+     - M5 26, M7 27
+     - 53
+     - x = 42.192 to 82.128
+   * - ``hclk``, ``clk``
+     - North
+     - M5 1, M7 1
+     - 2
+     - x = 82.860 and 83.664
+   * - ``rst_n``
+     - North
+     - M5
+     - 1
+     - x = 84.396
+   * - AHB-Lite outputs, ``irq``
+     - North
+     - M5 17, M7 18
+     - 35
+     - x = 85.200 to 111.312
+   * - ``scan_out``
+     - North
+     - M5 8, M7 8
+     - 16
+     - x = 112.044 to 123.600
+
+The pass-through pins fill the west and east edges beside the control band at
+the top, and continue below the pre-filter lanes, so the 513 pins of each side
+leave the lanes' pins between them. The first 135 pins of each side
+(``pt_in_valid`` and the low data bits) are the upper run. Along the lanes,
+``sc_in_valid`` and ``iq_out_valid`` come first from the north, then one slot
+of 16 ``sc_in`` and 20 ``iq_out`` pins per stream in the order 0, 7, 1, 6, 2,
+5, 3, 4. The ``lb_in`` pins enter the south edge in three groups of 43, 43 and
+43, one in the middle of each SRAM channel, in bit order with ``lb_in_valid``
+last. The north edge carries, from west to east, ``scan_in``, ``scan_en``,
+``hresetn``, the AHB-Lite inputs, ``hclk``, ``clk``, ``rst_n``, the AHB-Lite
+outputs, ``irq`` and ``scan_out``.
+
 Clocks
 ======
 
@@ -78,6 +180,45 @@ The block treats ``clk`` and ``hclk`` as asynchronous and makes every crossing
 inside, so you need no phase relation between them and no crossing
 constraint outside. Both clocks must run whenever either reset is asserted or
 released. In the shift mode the tester drives both clock ports at 100 MHz.
+
+Each clock is one tree from its pin on the north edge, built of BUFx4, BUFx8
+and BUFx12 cells and routed on M4 to M7. The table gives the insertion delay at
+both corners in two forms. The Liberty views give the clock tree path from the
+clock pin to the registers on the rising edge, without the 5% derates of the
+block's constraints. The block's own timing measures each register's arrival
+midway between its early and late values, from the clock source and through the
+BUFx2 driver that the constraints place on the clock port (47 to 69 ps on
+``clk`` at SS in the path reports of the final database). Budgets at the ports
+are counted from the mean of these arrivals.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 30 48
+
+   * - Clock
+     - Corner
+     - Liberty clock tree path (ps)
+     - Register arrival in the block's timing (ps)
+   * - ``clk``
+     - SS
+     - 264.6 to 363.8
+     - mean 382.7, from 337.8 to 425.2 over 11,815 registers
+   * - ``clk``
+     - FF
+     - 168.4 to 224.5
+     - mean 217.9, from 194.5 to 244.4
+   * - ``hclk``
+     - SS
+     - 117.0 to 131.0
+     - mean 161.3, from 156.8 to 164.0 over 157 registers
+   * - ``hclk``
+     - FF
+     - 70.4 to 78.6
+     - mean 90.3, from 86.7 to 92.7
+
+The six SRAM clock pins are hung on taps ahead of the register tree. They see
+``clk`` from 357.7 to 384.3 ps at SS and from 206.9 to 216.0 ps at FF. These
+two ranges are estimates, because the SRAM has a typical view only.
 
 Resets
 ======
@@ -103,7 +244,7 @@ Port budgets
 ============
 
 A budget is the share of the clock period that the neighbour uses, counted from
-the mean clock arrival at this block's port registers. The block's Liberty
+the mean clock arrival at this block's registers. The block's Liberty
 models include its clock insertion delay, so time the neighbours against those
 models rather than against the clock port.
 
@@ -141,6 +282,146 @@ driving 4 fF. The earliest input and output delays are zero, so the block meets
 hold at its ports on its own. A stronger load or a weaker driver needs a
 buffer outside the block.
 
+Timing at the ports
+===================
+
+The Liberty views and the block's own timing describe the ports in two
+different ways, and the table gives both. A Liberty figure is what the chip
+must give the block, counted from the clock edge at the block's clock pin. A
+setup figure S means that data must reach the pin no later than one period
+plus S after that edge (S is negative when the data may arrive after the next
+edge), and a hold figure H means that it must stay until H after the edge. A
+clock-to-output figure is the latest time after the clock edge at which an
+output settles, here at the 4 fF load of the constraints. The in-block slack is
+what is left inside the block when the neighbour uses exactly its budget. It
+is the worst slack of the paths from or to the group in the block's own
+constraints (``constraints/func.sdc``).
+
+The Liberty views are written by ``write_timing_model`` in the functional mode
+and from a copy of the constraints without the port drivers. They contain the
+clock uncertainty of the block (30 ps setup on ``clk``, 75 ps on ``hclk``, 8 ps
+hold) but not its 5% derates, which the tool sets aside while it builds the
+model. Note that the derates and uncertainty of your chip timing apply to the
+model's arcs on top of the block's own uncertainty. Because the model leaves
+out the derates and the drivers, a Liberty figure cannot be subtracted exactly
+from a budget to give the in-block slack. For example, ``sc_in_data[19]`` has a
+setup figure of -135.4 ps at SS, so its data may reach the pin up to 1,135 ps
+after the clock edge at ``clk``. The block's own check puts the mapper's data
+400 ps after the reference register's clock, 810 ps after the source edge, and
+leaves 331.1 ps at ``u_prefilter.input_data[19]_reg``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 18 18 14 14
+
+   * - Ports
+     - Budget, max and min (ps)
+     - Liberty at SS (ps)
+     - Liberty at FF (ps)
+     - Setup slack at SS (ps)
+     - Hold slack at FF (ps)
+   * - ``sc_in_*``
+     - 400 and 0 in
+     - setup -135.0, hold 211.6
+     - setup -99.1, hold 140.5
+     - 331.1
+     - 22.6
+   * - ``lb_in_*``
+     - 500 and 0 in
+     - setup -131.4, hold 225.8
+     - setup -105.0, hold 149.7
+     - 224.5
+     - 10.8
+   * - ``pt_in_*``
+     - 550 and 0 in
+     - setup -126.5, hold 211.3
+     - setup -95.4, hold 141.3
+     - 171.8
+     - 22.7
+   * - AHB-Lite inputs, ``hresetn``
+     - 1,250 and 0 in
+     - setup 353.7, hold 58.1
+     - setup 182.9, hold 43.4
+     - 648.1
+     - 13.6
+   * - ``rst_n``
+     - 1,000 max delay
+     - setup -255.9
+     - setup -162.0
+     - 952.4
+     - no check
+   * - ``scan_in``
+     - 1,000 max delay
+     - setup -77.6
+     - setup -49.8
+     - 832.6
+     - no check
+   * - ``iq_out_*``
+     - 450 and 0 out
+     - 451.1 rise, 450.5 fall
+     - 258.4 rise, 257.8 fall
+     - 378.9
+     - 29.6
+   * - ``pt_out_*``
+     - 550 and 0 out
+     - 466.8 rise, 465.2 fall
+     - 271.4 rise, 271.5 fall
+     - 262.3
+     - 28.9
+   * - AHB-Lite outputs, ``irq``
+     - 1,250 and 0 out
+     - 472.1 rise, 499.6 fall
+     - 268.9 rise, 272.5 fall
+     - 781.9
+     - 48.9
+   * - ``scan_out``
+     - 1,000 max delay
+     - 550.3 rise, 539.2 fall
+     - 318.0 rise, 322.7 fall
+     - 753.9
+     - no check
+
+The AHB-Lite rows are timed on ``hclk`` and the others on ``clk``. In the
+functional mode ``rst_n`` and the scan ports are only bounded to one core
+period, without a hold check, so their rows carry no budget for the chip. The
+scan ports get their budget of 4.0 ns in the shift mode, for which no Liberty
+view is written. ``scan_en`` is held at 0 by the functional constraints, and
+``ahb_htrans[0]`` and ``ahb_hwdata[31]`` have no load in the netlist, so these
+three inputs have no timing in the views.
+
+The Liberty figures are the worst over the ports of each group and over rise
+and fall, read by ``make views-readback`` (see the ABOMEY-IQP own checks,
+section Hand-off view readback). The slacks come from the same target, which
+reads ``build/flow/final.odb`` with the extracted parasitics of the views into
+one OpenROAD session per corner and the functional constraints after
+``set ::clock_tree_built 1``. Both are from the final database of run 016. The
+target also prints the setup slack at FF and the hold slack at SS. No port
+path of the table passes through an SRAM, so none of these figures rests on
+the SRAM's typical-only model.
+
+Hold at the chip level
+----------------------
+
+The block's own timing keeps at least 10.8 ps of hold slack at FF on every
+path from or to a port (``lb_in``, the smallest). A flat check on ASAP7 reads
+hold 4 to 6 ps worse inside a block than in the block timed alone. You must
+therefore keep a hold margin of at least 6 ps on every path into and out of
+the block when you time the chip, and you must allow for paths inside the
+block to read 4 to 6 ps worse than the block's own figures when you time the
+chip flat.
+
+Inside the block, 57 endpoints have less than 6 ps of hold slack at FF in the
+final database of run 016, so they can read as violations in a flat check:
+
+* 31 scan inputs (``SI``), one of which already misses hold by 2.5 ps
+  (``u_cdc.response_data[26]_reg``).
+* 23 loopback write data registers (``u_capture.lb_wdata``), from 1.3 ps.
+* The chip enables (``ce_in``) of three SRAMs, from 0.1 ps. These three
+  figures are estimates, because they rest on the SRAM's typical-only model.
+
+The scan inputs keep a hold check in the functional mode, because the cell
+library gives ``SI`` one hold check that does not depend on ``SE``.
+
 Loopback input
 ==============
 
@@ -172,11 +453,36 @@ Power and routing
 =================
 
 ``VDD`` and ``VSS`` are the block's M9 straps, and the chip grid connects to
-them there. Signals inside use M1 to M7, and M8 and M9 carry the block's own
-grid, so route chip signals around the block. The block's static IR drop is
-held within 3% of the supply at its own M9 pins, with 4 mW for each SRAM. The
-chip's drop down to those pins adds to it, so the chip grid must keep its own
-share of the supply's budget.
+them there. Both nets run north to south over the whole height of the core, and
+the straps of the two nets alternate about 6.18 um apart. The LEF gives these
+pins:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 14 40 24
+
+   * - Pin
+     - Straps
+     - Width (um)
+     - Centres (um)
+     - Extent (um)
+   * - ``VSS``
+     - 12 on M9
+     - 1.600
+     - x = 5.249 to 141.165, every 12.356
+     - y = 2.151 to 242.199
+   * - ``VDD``
+     - 12 on M9
+     - 1.600
+     - x = 11.425 to 147.341, every 12.356
+     - y = 2.151 to 242.230
+
+Signals inside use M1 to M7. The block's grid uses the M1 and M2 rails, the M9
+straps and, over the SRAMs only, M8 straps. Route chip signals around the
+block, since the LEF obstructs every layer over it. The block's static IR drop
+is held within 3% of the supply at its own M9 pins, with 4 mW for each SRAM.
+The chip's drop down to those pins adds to it, so the chip grid must keep its
+own share of the supply's budget.
 
 Scan
 ====
@@ -185,30 +491,54 @@ The block is full scan with 16 chains, ``scan_in[i]`` to ``scan_out[i]``, each
 holding flops of one clock domain. In the shift mode hold ``scan_en`` at 1 and
 drive ``clk`` and ``hclk`` at 100 MHz. ``scan_en`` enables every clock gate and
 keeps every SRAM disabled, so the SRAMs are not covered by the chains. In the
-functional mode tie or drive ``scan_en`` to 0. The chain order and the domain of
-each chain come with the hand-off views.
+functional mode tie or drive ``scan_en`` to 0. Chains 0 to 14 hold the
+``clk`` flops and chain 15 the ``hclk`` flops. The hand-off views carry no
+separate chain file. ``make scan-flush`` traces every chain in a database and
+writes its order to ``build/checks/scan_flush/chain_order.txt``.
 
 Hand-off views
 ==============
 
+``make finish`` writes the GDS, and ``make views`` writes the other views to
+``build/views``.
+
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 30 34 36
 
    * - View
+     - File
      - Use
    * - GDS
+     - ``build/flow/final.gds``
      - Chip assembly and sign-off
-   * - LEF
+   * - LEF abstract
+     - ``abomey_iqp.lef``
      - Placement and routing of the chip
    * - Liberty, SS and FF
-     - Chip timing in both modes
+     - ``abomey_iqp_SS.lib``, ``abomey_iqp_FF.lib``
+     - Chip timing in the functional mode
    * - Routed netlist (Verilog)
+     - ``abomey_iqp.v``
      - Chip netlist, equivalence and gate-level simulation
    * - SPEF
+     - ``abomey_iqp_SS.spef``, ``abomey_iqp_FF.spef``
      - Parasitics of the routed block
    * - SDC, ``func`` and ``shift``
+     - ``abomey_iqp_func.sdc``, ``abomey_iqp_shift.sdc``
      - The block's constraints for each mode
+
+The Liberty views model the functional mode only. Time the shift mode at the
+chip level with the netlist, the SPEF and the ``shift`` SDC. The netlist
+leaves out the tap, filler and decap cells. The kit has one set of extraction
+rules, so the two SPEF files are the same extraction. Both SDC files source
+``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, so you need the sign-off
+installation to read them. The Liberty views list ``VDD`` and ``VSS`` as plain
+input pins without timing, since ``write_timing_model`` writes no ``pg_pin``
+groups. Connect them to the chip's supply nets in the chip netlist.
+
+``make views-readback`` reads the views back after ``make views`` and writes
+the figures of this note to ``build/views/readback.txt``.
 
 The hand-off also contains a capture-and-converge run on the routed netlist,
 which shows the taps settling within 40,000 core clocks against the reference
