@@ -86,3 +86,61 @@ sign-off run fitted the session.
 
 The final database is therefore the route of this run with fill, without an ECO. ``flow/route.tcl`` is the script
 that made it (commit ``cb000ce``'s version), and ``make finish`` at this commit would add the ECO's whole reroute.
+
+Sign-off
+--------
+
+One whole ``signoff run --record`` judged the final database (``-D flow=`` a copy of the build folder's synthesis
+netlist and final files, so that the run read fixed inputs):
+
+::
+
+    OPEN  slack        32 of 36 items passed, 618 s
+            fail hold/func/FF: -0.00246 ns (at least 0), u_prefilter.g_lane[6].u_lane.g_component[0].sum_row[16]_reg/QN
+                 to u_cdc.response_data[26]_reg/SI; 1 of 24932 endpoints miss
+            fail hold/shift/SS: -0.055088 ns (at least 0), scan_in[4] to u_taps.shadow_re[1][33]_reg/SI; 9 of 24936
+                 endpoints miss
+    FAIL  drc          3 of 4 items passed, 1465 s
+            fail pending/*: nothing fails under the pending row abomey_iqp:drc: remove the row
+    FAIL  clocks       14 of 16 items passed, 2240 s
+            fail slew/func/TT: 68.987 ps (at most 60), u_capture.lb_wdata[123]_reg/CLK; 10 of 11972 pins over
+    SIGNOFF FAIL abomey_iqp (not signed off): 25 passed; failed: drc, clocks; open: slack
+
+The shift-mode misses are scan inputs into the first flop of a chain. Sign-off times them against
+``u_adapt.u_update.u_cmul.carry_re[21]_reg``, whose clock arrives 70 ps before that of
+``u_taps.shadow_re[1][33]_reg`` at SS. The flow's shift session on the global routes had found at least +12 ps on
+the same paths. The flow reads each SDC before it estimates the parasitics, so ``at_mean_arrival`` chooses its
+reference register from arrivals without wires, and the repair then worked against another register than sign-off.
+The clock reordering of the chains puts the latest flop of each first window at the chain's head, which makes this
+worse. The slew misses are 10 pins on one BUFx12 leaf of a gated subtree in the middle SRAM channel; the flow repairs
+clock nets only to the Liberty's limit.
+
+================================================ ============== ==============
+Figure (sign-off)                                Run 014        Run 016
+================================================ ============== ==============
+Setup WNS, SS (ps)                               -19.9          +28.5
+Hold WNS, func (ps)                              +0.8 (FF)      -2.5 (FF)
+Hold WNS, shift (ps)                             -6.1 (FF)      -55.1 (SS)
+``clk`` insertion, mean (ps)                     492            383
+``clk`` skew (ps)                                199            87
+Port registers from the mean (ps)                22.6           25.9
+Clock-pin slew at TT (ps)                        53.8           69.0
+DRC markers judged                               46             0
+IR drop                                          1.31%          1.32%
+Power on the workload (mW)                       71.4           69.9
+Signal wire (um)                                 592,164        574,783
+Routed cells (no fill or taps)                   100,179        92,574
+================================================ ============== ==============
+
+The IR drop rose by 0.01 point with the four-cut stacks, well within 3%. The project's own checks passed on the
+final database: the scan flush (16 chains, every flop at its place), the four-state check on the RTL and on the
+synthesized netlist, and the floorplan check (outline 1.6001, starting utilization 53.95%, pre-filter flops at most
+11 loads, SLVT 0.3% of 92,574 cells).
+
+Next
+----
+
+Read each SDC again after the parasitics are estimated, in every flow session, so that the flow and sign-off time the
+ports against the same register; then repair shift hold in the route stage and let the ECO take the rest. Hold the
+clock nets to 60 ps at TT (about 75 ps at SS) in the tree stage. Insert the scan-link buffers directly in the
+database rather than with ``insert_buffer``.

@@ -29,3 +29,4 @@ run,stage,taps,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,hold_buffers,cl
 016,cts,1,0.2,0.0,6.8,,,13165,90790,6836,1861,lb_in registers hung near the mean (-12.8..+13.3 ps); chains reordered by arrival; 57 of the hold buffers from the shift session
 016,global_route,1,0.7,0.0,-5.2,0,,13228,91674,,,34 input and 725 output port buffers
 016,route,1,28.5,0.0,-2.5,0,0,13293,92574,900,,hold repaired on global routes with 12 ps margin (73 shift and 827 func buffers); extracted hold misses on one scan link at FF
+016,final,1,28.5,0.0,-55.1,0,0,13293,92574,,,"sign-off: route stage with fill, no ECO; hold -2.5 ps func FF (1 endpoint) and -55.1 ps shift SS (9); clock slew 69.0 ps at TT; DRC clean; IR 1.32%"

@@ -8,75 +8,85 @@ also carries the receive DSP's 512-bit pass-through bus and has an AHB-Lite cont
 
 It is hardened as one flat ASAP7 block, `abomey_iqp`, at 1.0 GHz, with `TAPS` = 1.
 
-<img src="doc/images/abomey_iqp_routed.png" alt="Routed layout" width="250">
+<img src="doc/images/abomey_iqp_layout.png" alt="Placed cells by unit" width="260">
 
-The picture is the routed and filled database of run 014 (SRAM band along the south edge, three channels between
-the mirrored pairs, logic and routing above). It was drawn by `scripts/layout_picture.py` from that run's DEF.
+The picture shows the placed cells of the final database of run 016, coloured by top-level unit, with the six SRAMs
+(R reference, L loopback) along the south edge, the pin groups on each edge and the planned bands as dashed lines.
+It was drawn by `scripts/layout_cells.py` and `scripts/layout_picture.py` (`make picture`).
 
 ## Status
 
-The design is **not signed off**. The verdict of run 014 is SIGNOFF OPEN: 26 checks pass, and `slack` and `drc` are
-open in signoff/pending. The flow reaches a routed, filled GDS with no router violations, and a whole `signoff` run
-has judged it in both modes at SS, TT and FF. After the ECO reroute one setup path misses by 19.9 ps at SS and one
-scan-input hold path by 6.1 ps at FF. The DRC deck finds 46 M7 width markers on the SRAM supply via stacks, whose fix
-in the power-grid script takes effect from the next full flow run. Everything else that `signoff` judges passes,
-including gate-level simulation of all twelve bench runs on the routed netlist, equivalence, LVS, IR drop, clocks
-and port budgets.
+The design is **not signed off**. The whole `signoff` run of run 016 (commit `bed37d8` for its scripts, final
+database of the route stage with fill, no ECO) gives SIGNOFF FAIL: 25 checks pass, `slack` is open, `clocks` fails
+on clock-pin slew, and `drc` failed only because its pending row from run 014 was still listed while nothing failed
+under it; that row is now removed. The DRC deck is clean after the four-cut SRAM via stacks.
+
+Open, with their figures and causes (signoff/pending):
+
+- Hold misses by 2.5 ps at FF in func on one scan link, and by up to 55.1 ps at SS in shift on 9 to 10 scan-input
+  paths. The ECO's whole reroute, which would take the first, was not run. For the second, the flow reads each
+  SDC before its parasitics are estimated, so its shift-mode repair timed the scan inputs against another reference
+  register than sign-off does. Setup is met with 28.5 ps.
+- Clock-pin slew is 69.0 ps at TT on 10 pins of one gated leaf in an SRAM channel, against 60 ps. The flow repairs
+  clock slew only to the Liberty limit.
+- The incremental ECO route fails in the detailed router on a routed database (three attempts, runs 014 and 015), so
+  the ECO stage still routes the whole design.
+- The clock tree has 383 ps of insertion (mean at SS, sign-off figure), against about 320 ps expected without the
+  delay buffers that balance the channelizer's gates of about 280 flops (doc/spec.rst, Clock tree).
+- Placed cells are 81,145 against the first plan of 51,000 (the plan is now about 82,000).
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Throughput | 8 samples per clock | 8.000 | bench `test=workload` | met |
-| Latency, every stream | at most 7 clocks, constant | 7 | bench `test=workload` | met |
-| Iteration, trigger to swap at OFFSET 63 | at most 1,700 clocks | 1,339 | bench `test=converge` | met |
-| Taps settled against the model | within 40,000 clocks | 17,323 | bench `test=converge` | met |
-| Bench runs on RTL | 12 pass | 12 pass | signoff `bench` | met |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | signoff `mutants` | met |
-| Coverage | 90% of lines and branches | 99.3% of lines, 99.1% of branches | signoff `coverage` | met |
-| Gate-level bench, converge run included | 12 runs on the synthesized and final netlists | all pass | signoff `gatesim`, run 014 | met |
-| Equivalence | final netlist equal to the synthesized one and to the RTL | proved | signoff `equiv`, `rtl`, run 014 | met |
-| Clock-domain crossings, netlist structure | every crossing listed with its scheme | pass | signoff `crossings`, `structure`, run 014 | met |
-| Placed cells | about 51,000 | 81,658 before the tree, 100,179 routed | flow runs 012, 014 | missed, see below |
-| Setup, every mode and corner | 0 ps | -19.9 ps at SS in func, one endpoint (`band_ok_reg`) | signoff `slack`, run 014 | open |
-| Hold, every mode and corner | 0 ps | -6.1 ps at FF in shift, one endpoint (`scan_in[14]`); func met | signoff `slack`, run 014 | open |
-| Port registers within 5% of the period of the mean arrival | 50 ps | 22.6 ps at SS, 18.6 ps at TT, 18.1 ps at FF | signoff `clocks`, run 014 | met |
-| Clock-pin slew at TT | at most 60 ps | 53.8 ps | signoff `clocks`, run 014 | met |
-| Router violations, opens, shorts | none | none | signoff `routing`, run 014 | met |
-| DRC | clean | 46 M7.W.2 markers | signoff `drc`, run 014 | open |
-| LVS (metal and vias traced to cell pins) | every pin on its net | pass | signoff `lvs`, run 014 | met |
-| Static IR drop | within 3% per rail | 1.31% (9.2 mV), at 71.4 mW on the workload | signoff `ir`, run 014 | met |
-| Pre-filter flop fanout after routing | at most 24 loads | 11 | `make check-final`, run 014 | met |
-| SLVT share | at most 32% of cells | 0.8% of 100,179 | `make check-final`, run 014 | met |
-| No control output unknown after reset (four-state) | every output known | pass | `make reset-xcheck` | met |
-| Outline and utilization | 1.6:1, 54% at floorplan | 1.6001, 53.95%; 62.9% routed (cells, taps and SRAMs, no fill) | `make check-final`, run 014 | met |
-| Scan flush through 16 chains | every chain shifts its pattern | 16 chains pass (15 chains of 788 flops on clk, 1 of 157 on hclk) | `make scan-flush`, run 014 | met |
+| Throughput | 8 samples per clock | 8.000 | signoff `bench`, run 016 | met |
+| Latency, every stream | at most 7 clocks, constant | 7 | signoff `bench`, run 016 | met |
+| Iteration, trigger to swap at OFFSET 63 | at most 1,700 clocks | 1,339 | signoff `bench`, run 016 | met |
+| Taps settled against the model | within 40,000 clocks | 17,323 | signoff `bench`, run 016 | met |
+| Bench runs on RTL, synthesized and final netlists | all pass | all pass | signoff `bench`, `gatesim`, run 016 | met |
+| Mutants, coverage | as the limits | pass | signoff `mutants`, `coverage`, run 016 | met |
+| Equivalence, crossings, structure | proved, listed | pass | signoff `equiv`, `rtl`, `crossings`, `structure`, run 016 | met |
+| Setup, every mode and corner | 0 ps | +28.5 ps at SS in func | signoff `slack`, run 016 | met |
+| Hold, every mode and corner | 0 ps | -2.5 ps at FF in func (1 endpoint); -55.1 ps at SS in shift (9 endpoints) | signoff `slack`, run 016 | open |
+| Port registers within 5% of the period of the mean arrival | 50 ps | 25.9 ps | signoff `clocks`, run 016 | met |
+| Clock-pin slew at TT | at most 60 ps | 69.0 ps on 10 of 11,972 pins | signoff `clocks`, run 016 | open |
+| Clock insertion and skew (`clk`) | none stated | 382.7 ps and 87.4 ps (492 and 199 ps in run 014) | signoff `clocks`, run 016 | -- |
+| Router violations, opens, shorts | none | none | signoff `routing`, run 016 | met |
+| DRC | clean | clean | signoff `drc`, run 016 | met |
+| LVS | every pin on its net | pass | signoff `lvs`, run 016 | met |
+| Static IR drop | within 3% per rail | 1.32% (9.3 mV) at 69.9 mW on the workload (estimate, SRAM power from its model) | signoff `ir`, `power`, run 016 | met |
+| Die area | at most 37,315.2 um2 | 37,315 um2 | signoff `goals`, run 016 | met |
+| Placed cells | about 51,000 (first plan) | 81,145 before the tree, 92,574 routed | flow run 016 | missed |
+| Routed cells | at most 102,000 | 92,574 (100,179 in run 014) | flow run 016 | met |
+| Pre-filter flop fanout after routing | at most 24 loads | 11 | `make check-final`, run 016 | met |
+| SLVT share | at most 32% of cells | 0.3% of 92,574 | `make check-final`, run 016 | met |
+| Outline and utilization | 1.6:1, 54% at floorplan | 1.6001, 53.95%; 61.3% routed | `make check-final`, run 016 | met |
+| Scan flush through 16 chains, every flop at its place | every chain and flop | 16 chains pass | `make scan-flush`, run 016 | met |
+| No control output unknown after reset, RTL and synthesized netlist | every output known | pass | `make reset-xcheck`, run 016 | met |
 
-The RTL figures come from commit `dbb2600` (bench, mutant and coverage runs), and `signoff` ran them again in run
-014. The layout figures come from the flow of commit `df73a8c`. The power-grid change for M7.W.2 came after that
-run and has been through CI only (flow through global placement).
-
-`TAPS` is 1 because it gives the placed count nearest the planned 51,000. Even so the count is 60% above the plan:
-the adaptation engine's 40-bit correlators take about 51,000 cells on their own (runs/001-first-synthesis.rst and
-runs/008-taps1-placement.rst). Hold repair for the port inputs adds several thousand buffers, because the port
-budgets count from the mean clock arrival and the tree's 530 ps of insertion brings 53 ps of derate between the
-reference register and the capturing one (runs/012-port-hold-and-pin-spread.rst).
+The figures come from run 016: the RTL of commit `43a1f81` and the flow scripts of commit `bed37d8`, run stage by
+stage with `make`, the final database being the route stage's with fill because the ECO was stopped. A clean
+`make signoff` has not been run. runs/016-bands-and-tree-closure.rst records how each stage was made.
 
 ## RTL freeze
 
-The RTL is frozen at the content of commit `d524da6`, with `TAPS` = 1. From here on the RTL changes only for a
-failing test or a sign-off finding, each with its reason.
+The RTL was frozen at the content of commit `d524da6` and changed twice since, each for a sign-off finding: the
+channelizer runs on `clk` with a register enable, so that no clock gate sits behind another (the tree reports of
+runs 009 and 014), and the band level check compares each gain part with a registered limit (the setup report of
+run 014). The RTL now stands at the content of commit `43a1f81`, with `TAPS` = 1. The bench, the band check proof
+and `signoff`'s equivalence and mutant checks ran again after the change (run 016).
 
 | Figure | Value | Run |
 |---|---|---|
-| Synthesized cells | 77,130 | 007 |
-| Placed cells, before the tree | 81,658 | 012 |
-| Routed cells, without fill and taps | 100,179 | 014 |
+| Synthesized cells | 77,189 | 016 |
+| Placed cells, before the tree | 81,145 | 016 |
 | Die | 152.712 x 244.350 um (37,315 um2) | 012 |
 | Core | 148.392 x 240.030 um | 012 |
 | Core utilization at floorplan | 54.0% | 012 |
 | SRAM channels | 15.98 um | 012 |
 
 The outline follows from the synthesized area at 54% utilization and a height of 1.6 times the width, and is
-fixed from now on.
+fixed. The planned size is corrected to about 82,000 placed cells at `TAPS` = 1, of which the adaptation engine
+takes about 51,000. The first plan of 51,000 placed cells stays listed as a miss (`placed_cells` in
+signoff/pending).
 
 ## Tools
 
@@ -91,7 +101,7 @@ repository.
 make ci
 ```
 
-It checks the committed vectors against the model, runs `signoff` on the RTL (lock, design, bench, coverage,
+It checks the committed vectors against the model, proves the band level check, runs `signoff` on the RTL (lock, design, bench, coverage,
 mutants), runs the flow through global placement with its checks (unconstrained endpoints, unmatched constraints,
 macro legality, supply connections, floorplan and scan targets) and the early sign-off on the placed database. It
 ends with a line `N passed, N failed`. `.ci/run` installs what is missing and calls it.
@@ -107,6 +117,8 @@ ends with a line `N passed, N failed`. `.ci/run` installs what is missing and ca
 | `make views` | Hand-off views in build/views: LEF, Liberty at SS and at FF (each in a session of its own), SPEF, routed netlist and the SDC of each mode |
 | `make signoff` | Rebuild from a clean checkout to GDS and views, then run `signoff` whole and the project's own checks |
 | `make scan-flush DB=...`, `make reset-xcheck`, `make check-final DB=...` | The project's own checks (doc/checks.rst) |
+| `tests/proofs/band_check.sh` | SAT proof of the band level check (also in CI) |
+| `make picture` | The layout picture, doc/images/abomey_iqp_layout.png, drawn from build/flow/final.odb |
 | `make check-floorplan` | Floorplan and scan targets on the placed database |
 
 A stage is rebuilt when the content of its inputs changes. `build/` is a work folder and is never committed.
@@ -121,7 +133,8 @@ A stage is rebuilt when the content of its inputs changes. `build/` is a work fo
 | tests/cases/ | Bench vectors written by the model |
 | constraints/ | SDC for the func and shift modes |
 | flow/ | Yosys and OpenROAD scripts, one per stage |
-| scripts/ | CI steps, floorplan check, layout picture |
+| scripts/ | CI steps, own checks, floorplan check, layout picture |
+| tests/proofs/ | Band level check proof |
 | signoff/ | Sign-off configuration and the specification's limits |
 | doc/ | Specification, interface, integration notes, design review, model results |
 | runs/ | Run table and records |
