@@ -174,8 +174,11 @@ the run or test that covers it.
      - The channelizer runs on ``clk`` with a register enable, so no gate sits
        behind another. The scan chains are reordered by clock arrival after
        the tree, and the loopback port registers are hung near the mean.
-       The insertion left is set by the gated groups of about 280 flops,
-       whose two-level subtrees the builder balances with delay buffers.
+       Run 016 measured 383 ps of insertion and 87 ps of skew (from 492 and
+       199 ps), 6,836 hold buffers at the tree stage (10,600 in run 015) and
+       92,574 routed cells (from 100,179). The insertion left is set by the
+       gated groups of about 280 flops, whose two-level subtrees the builder
+       balances with delay buffers, and stays above the 320 ps expected.
      - runs 015 and 016, signoff ``clocks``
    * - R-2
      - ``band_ok_reg`` met setup only because clock buffers were lent ahead
@@ -184,7 +187,8 @@ the run or test that covers it.
      - Medium
      - The limit floor((P - 1) / 32) is registered with the power, and the
        gain step only compares each part with it. A SAT proof shows that
-       this equals the ratio rule for every input. The lending step is gone.
+       this equals the ratio rule for every input. The lending step is gone,
+       and setup is met with 28.5 ps at SS (run 016).
      - ``tests/proofs/band_check.sh``, bench ``converge``, signoff ``slack``
    * - R-3
      - The ECO destroyed every signal wire and routed the whole design again,
@@ -204,13 +208,18 @@ the run or test that covers it.
        constraints to the functional SDC, and ``scan_in[14]`` missed by
        6.1 ps at FF.
      - Medium
-     - After the tree and after the ECO, a session of its own loads
-       ``constraints/shift.sdc`` and repairs hold in shift.
+     - After the tree, ahead of the detailed route and after the ECO, a
+       session of its own loads ``constraints/shift.sdc`` and repairs hold in
+       shift. Open: sign-off still finds 9 scan inputs missing by up to
+       55.1 ps at SS (run 016), because the flow reads the SDC before its
+       parasitics and so times the ports against another reference register
+       than sign-off.
      - runs 015 and 016, signoff ``slack`` in ``shift``
    * - R-5
      - 46 M7.W.2 markers on the 14-cut M4-to-M9 via stacks of the SRAM grid.
      - High
-     - The SRAM grid's stacks have at most four cuts across.
+     - The SRAM grid's stacks have at most four cuts across. The DRC deck is
+       clean in run 016, and the IR drop is 1.32% against 1.31% before.
      - run 016, signoff ``drc`` and ``ir``
    * - R-6
      - The README's picture showed the filled GDS, so nothing showed where
@@ -220,7 +229,8 @@ the run or test that covers it.
      - Low
      - The picture is drawn from the database by unit. The pre-filter lanes'
        pins moved beside the pre-filter band, with the pass-through pins
-       above and below them, and the pre-filter now places in its band.
+       above and below them, and the pre-filter now places in its band
+       (centroid at y = 199 um, band 182 to 214 um).
      - ``make picture``, run 016
    * - R-7
      - Two flops swapped inside one chain passed the scan flush, and an AHB
