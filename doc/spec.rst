@@ -705,7 +705,7 @@ from the pass-through's tracks, the cell area of each band and the SRAM height.
      - 30,700 cells (4,600 um2) at 47%
    * - SRAM
      - 86 um
-     - Six SRAMs, three channels, 2 um keep-out above the macros
+     - Six SRAMs, three channels, 1.08 um halo around the macros
      - 84 um macro height
 
 The pass-through needs 513 east-west nets. Split as 293 on M4 (48 nm pitch) and
@@ -732,7 +732,7 @@ The six SRAMs stand upright along the south edge in three mirrored pairs, one
 pair per bank (Rb with Lb). In each pair the west SRAM is mirrored about its
 vertical axis (MY), so that the pin edges of both face a shared channel. The
 pairs stand back to back. The six macros take 6 x 16.72 = 100.3 um of the
-148.4 um core width. Flush with the core edges, with the 2 um keep-outs, each of
+148.4 um core width. Flush with the core edges, with 1.08 um halos, each of
 the three channels comes out 16.0 um wide. A channel holds its two SRAMs' write
 and read registers and their hold buffers, about 520 um2 of cells over
 3 x 16.0 x 84 = 4,000 um2 in all. The
@@ -743,7 +743,10 @@ The SRAMs' 50 ps hold requirement is met partly by useful skew. Their clock
 pins are taken off the register tree before CTS and joined to it early, so that
 they are clocked about 50 ps ahead of the flops that write them. At the fast
 corner this skew shrinks to about 29 ps, so hold buffers are still needed in
-the channels.
+the channels. In the final database of run 016 the SRAM clock pins arrive 0 to
+25 ps ahead of the register mean at SS (an estimate, since the SRAM has a
+typical view only), less than the 50 ps aimed at, because the tap is chosen
+before the hold buffers and the routed wires are known.
 
 Pins
 ----
