@@ -115,6 +115,7 @@ ends with a line `N passed, N failed`. `.ci/run` installs what is missing and ca
 | `make synth`, `floorplan`, `pdn`, `scan`, `global_place`, `place` | Flow stages in build/flow, each with its database |
 | `make cts`, `global_route`, `route`, `eco`, `finish` | The tree, routing, the timing ECO, fill and the GDS (build/flow/final.gds) |
 | `make views` | Hand-off views in build/views: LEF, Liberty at SS and at FF (each in a session of its own), SPEF, routed netlist and the SDC of each mode |
+| `make views-readback` | Reads each view back in a session of its own and tabulates the port timing (build/views/readback.txt) |
 | `make signoff` | Rebuild from a clean checkout to GDS and views, then run `signoff` whole and the project's own checks |
 | `make scan-flush DB=...`, `make reset-xcheck`, `make check-final DB=...` | The project's own checks (doc/checks.rst) |
 | `tests/proofs/band_check.sh` | SAT proof of the band level check (also in CI) |
