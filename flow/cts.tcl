@@ -79,6 +79,59 @@ puts "cts: [llength $loopback_pins] loopback port registers off the tree"
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
     -sink_clustering_enable -repair_clock_nets -apply_ndr none
 set_propagated_clock [all_clocks]
+
+# Move far leaf buffers to their sinks
+# Under a clock gate whose registers spread over a wide region, the builder leaves some leaf buffers at H-tree
+# points up to 79 um from their own sinks. The long leaf wire then gave 69 ps of clock-pin slew at TT against the
+# 60 ps limit (u_capture.lb_wdata, run 016). A leaf that drives clock pins alone is moved to the centre of its sinks,
+# so that the long wire is driven into one buffer input instead of ten clock pins. The builder's dummy loads on
+# the leaf go with it.
+set leaf_distance [expr {25 * $dbu}]
+set moved_leaves 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+        continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set sum_x 0
+    set sum_y 0
+    set sinks 0
+    set dummies {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set load [$iterm getInst]
+        if {[regexp {^(BUF|INV|CKINV)} [[$load getMaster] getName]]} {
+            if {[[$load findITerm Y] getNet] ne "NULL"} {
+                set sinks 0
+                break
+            }
+            lappend dummies $load
+            continue
+        }
+        lassign [$load getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr sinks
+    }
+    if {$sinks == 0} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    set center_x [expr {$sum_x / $sinks}]
+    set center_y [expr {$sum_y / $sinks}]
+    if {abs($center_x - $x) + abs($center_y - $y) > $leaf_distance} {
+        foreach load [concat [list $inst] $dummies] {
+            $load setLocation $center_x $center_y
+        }
+        incr moved_leaves
+    }
+}
+puts "cts: $moved_leaves leaf buffers moved to the centre of their sinks"
 estimate_parasitics -placement
 set ::clock_tree_built 1
 
@@ -302,9 +355,11 @@ foreach group $groups {
 detailed_placement
 
 # Retime against the built tree
+# The SDC is read after the estimate, so that its port budgets count from the register that sign-off also takes
+# for the mean arrival.
+estimate_parasitics -placement
 read_sdc $::env(FLOW_DIR)/../constraints/func.sdc
 unset_case_analysis [get_ports scan_en]
-estimate_parasitics -placement
 set tree_report [concat $tree_report [report_tree legal]]
 set file [open $reports/cts_tree.txt w]
 puts $file [join $tree_report "\n"]
@@ -422,6 +477,18 @@ check_placement -verbose
 
 estimate_parasitics -placement
 report_tree repaired
+
+# Report the worst clock-pin slew
+set worst_slew 0.0
+set worst_pin ""
+foreach pin [sta::all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst_slew} {
+        set worst_slew $slew
+        set worst_pin [get_full_name $pin]
+    }
+}
+puts [format "cts: worst clock-pin slew %.1f ps at SS on %s" $worst_slew $worst_pin]
 report_stage_timing cts
 report_corner_timing cts
 global_connect

@@ -6,14 +6,15 @@ source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/timing_fixes.tcl
 load_stage route
 set ::clock_tree_built 1
-load_constraints
 set_parasitics
 set_layers
 set block [ord::get_db_block]
 
 # Time on extracted wires
+# The constraints follow the extraction, so that the port budgets count from the same register as in sign-off.
 define_process_corner -ext_model_index 0 X
 read_extraction eco_before
+load_constraints
 report_stage_timing eco_before
 report_corner_timing eco_before
 

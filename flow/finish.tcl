@@ -5,8 +5,6 @@ source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/corners.tcl
 load_stage eco
 set ::clock_tree_built 1
-load_constraints
-set_propagated_clock [all_clocks]
 
 # Fill rows
 # Each Vt needs its own fillers, because the filler has to match the implant of its neighbours. Decap cells are
@@ -36,6 +34,7 @@ write_spef $build/final.spef
 foreach corner $corners {
     read_spef -corner $corner $build/final.spef
 }
+load_constraints
 
 # Report final timing
 report_stage_timing final

@@ -5,9 +5,13 @@ source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/corners.tcl
 load_stage cts
 set ::clock_tree_built 1
-load_constraints
 set_parasitics
 set_layers
+
+# Read constraints on estimated wires
+# The port budgets count from the register nearest the mean clock arrival, which is chosen with the wires in.
+estimate_parasitics -placement
+load_constraints
 
 # Split tie cells
 # Synthesis leaves single tie cells with up to 72 loads (tap_raddr[0] has 130 fF and 1.2 ns of slew), so each

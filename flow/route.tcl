@@ -5,7 +5,6 @@ source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/corners.tcl
 load_stage route_input
 set ::clock_tree_built 1
-load_constraints
 set_parasitics
 set_layers
 set block [ord::get_db_block]
@@ -18,20 +17,50 @@ set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-M7 0.15
 global_route -start_incremental
 estimate_parasitics -global_routing
+load_constraints
 report_corner_timing route_hold_before
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 if {[sta::worst_slack -min] < 12.0} {
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
     repair_timing -hold -hold_margin 12
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
+}
+
+# Pad short scan links
+# Extraction read hold at the scan inputs of run 016 up to 23 ps worse than the global-route estimate (0.1% of
+# them by more than 15.6 ps), and one link ended at -2.5 ps at FF. The scan links sit at the margin in thousands,
+# because a bare wire from one flop to the next has little hold of its own, so every scan input left under 16 ps
+# gets one more buffer in front of it. Setup on a scan link has most of the period to spare.
+set pad_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set padded 0
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
     }
+    set slack [get_property [get_pins "[$inst getName]/SI"] slack_min]
+    if {![string is double -strict $slack] || $slack >= 16.0} {
+        continue
+    }
+    set si [$inst findITerm SI]
+    set source [$si getNet]
+    incr padded
+    set buffer [odb::dbInst_create $block $pad_master "scan_pad_$padded"]
+    set net [odb::dbNet_create $block "scan_pad_net_$padded"]
+    [$buffer findITerm A] connect $source
+    $si disconnect
+    $si connect $net
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+}
+puts "route: $padded scan links padded"
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
 }
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/route_congestion.rpt
 

@@ -9,13 +9,14 @@ set source_stage [dict get {cts cts route global_route eco eco} $stage]
 set target [dict get {cts cts route route_input eco eco} $stage]
 load_stage $source_stage
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_DIR)/../constraints/shift.sdc
 set_parasitics
 set_layers
 
 # Time the shift mode
 # After the tree the wires are estimated from placement, ahead of detailed routing from the global routes, and on
-# the routed database they are extracted.
+# the routed database they are extracted. The SDC is read after that, because its port budgets count from the
+# register nearest the mean clock arrival, and without wires another register is chosen than in sign-off (55 ps of
+# hold at a scan input in run 016).
 switch $stage {
     cts {
         estimate_parasitics -placement
@@ -32,6 +33,7 @@ switch $stage {
         read_extraction shift_before
     }
 }
+read_sdc $::env(FLOW_DIR)/../constraints/shift.sdc
 report_stage_timing ${stage}_shift_before
 report_corner_timing ${stage}_shift_before
 
