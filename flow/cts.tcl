@@ -285,9 +285,28 @@ foreach pin $loopback_pins {
 }
 set located [lsort -integer -index 2 $located]
 set located [lsort -integer -index 1 $located]
+
+# Cut groups within a column
+# A group never spans two 20 um columns or more than 20 um of height. Groups cut only by count took registers
+# 56 um apart onto one BUFx8, which read 89 ps of clock-pin slew at SS on placement estimates (run 017 trial).
+set group_list {}
+set group {}
+foreach member $located {
+    if {[llength $group] > 0} {
+        lassign [lindex $group 0] first_pin first_column first_y
+        if {[llength $group] == $group_size || [lindex $member 1] != $first_column ||
+                [lindex $member 2] - $first_y > round(20.0 * $dbu)} {
+            lappend group_list $group
+            set group {}
+        }
+    }
+    lappend group $member
+}
+if {[llength $group] > 0} {
+    lappend group_list $group
+}
 set groups {}
-for {set start 0} {$start < [llength $located]} {incr start $group_size} {
-    set group [lrange $located $start [expr {$start + $group_size - 1}]]
+foreach group $group_list {
     set xs {}
     set ys {}
     foreach member $group {
