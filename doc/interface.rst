@@ -23,182 +23,225 @@ never overridden by the integration.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 8 8 12 8 22
+   :widths: 20 7 7 12 8 10 20
 
    * - Port
      - Dir
      - Width
      - Clock
      - Edge
+     - Layers
      - Budget
    * - ``clk``
      - in
      - 1
      -
      - North
+     - M5, M7
      - 1.0 ns period
    * - ``hclk``
      - in
      - 1
      -
      - North
+     - M5, M7
      - 2.5 ns period
    * - ``rst_n``
      - in
      - 1
      - asynchronous
      - North
-     - none
+     - M5, M7
+     - none (1.0 ns wire bound)
    * - ``hresetn``
      - in
      - 1
      - ``hclk``
      - North
+     - M5, M7
      - 1.25 ns in
    * - ``sc_in_data``
      - in
      - 128
      - ``clk``
      - West
+     - M4, M6
      - 400 ps in
    * - ``sc_in_valid``
      - in
      - 1
      - ``clk``
      - West
+     - M4, M6
      - 400 ps in
    * - ``iq_out_data``
      - out
      - 160
      - ``clk``
      - East
+     - M4, M6
      - 450 ps out
    * - ``iq_out_valid``
      - out
      - 1
      - ``clk``
      - East
+     - M4, M6
      - 450 ps out
    * - ``lb_in_data``
      - in
      - 128
      - ``clk``
      - South
+     - M5, M7
      - 500 ps in
    * - ``lb_in_valid``
      - in
      - 1
      - ``clk``
      - South
+     - M5, M7
      - 500 ps in
    * - ``pt_in_data``
      - in
      - 512
      - ``clk``
      - West
+     - M4, M6
      - 550 ps in
    * - ``pt_in_valid``
      - in
      - 1
      - ``clk``
      - West
+     - M4, M6
      - 550 ps in
    * - ``pt_out_data``
      - out
      - 512
      - ``clk``
      - East
+     - M4, M6
      - 550 ps out
    * - ``pt_out_valid``
      - out
      - 1
      - ``clk``
      - East
+     - M4, M6
      - 550 ps out
    * - ``ahb_hsel``
      - in
      - 1
      - ``hclk``
      - North
+     - M5, M7
      - 1.25 ns in
    * - ``ahb_haddr``
      - in
      - 12
      - ``hclk``
      - North
+     - M5, M7
      - 1.25 ns in
    * - ``ahb_htrans``
      - in
      - 2
      - ``hclk``
      - North
+     - M5, M7
      - 1.25 ns in
    * - ``ahb_hwrite``
      - in
      - 1
      - ``hclk``
      - North
+     - M5, M7
      - 1.25 ns in
    * - ``ahb_hsize``
      - in
      - 3
      - ``hclk``
      - North
+     - M5, M7
      - 1.25 ns in
    * - ``ahb_hready``
      - in
      - 1
      - ``hclk``
      - North
+     - M5, M7
      - 1.25 ns in
    * - ``ahb_hwdata``
      - in
      - 32
      - ``hclk``
      - North
+     - M5, M7
      - 1.25 ns in
    * - ``ahb_hrdata``
      - out
      - 32
      - ``hclk``
      - North
+     - M5, M7
      - 1.25 ns out
    * - ``ahb_hreadyout``
      - out
      - 1
      - ``hclk``
      - North
+     - M5, M7
      - 1.25 ns out
    * - ``ahb_hresp``
      - out
      - 1
      - ``hclk``
      - North
+     - M5, M7
      - 1.25 ns out
    * - ``irq``
      - out
      - 1
      - ``hclk``
      - North
+     - M5, M7
      - 1.25 ns out
    * - ``scan_en``
      - in
      - 1
-     - shift
+     -
      - North
-     - 4.0 ns in
-   * - ``scan_in``
+     - M5, M7
+     - none, held static
+   * - ``scan_in[14:0]``
      - in
-     - 16
-     - shift
+     - 15
+     - ``clk``
      - North
-     - 4.0 ns in
-   * - ``scan_out``
+     - M5, M7
+     - 4.0 ns in, shift
+   * - ``scan_in[15]``
+     - in
+     - 1
+     - ``hclk``
+     - North
+     - M5, M7
+     - 4.0 ns in, shift
+   * - ``scan_out[14:0]``
      - out
-     - 16
-     - shift
+     - 15
+     - ``clk``
      - North
-     - 4.0 ns out
+     - M5, M7
+     - 4.0 ns out, shift
+   * - ``scan_out[15]``
+     - out
+     - 1
+     - ``hclk``
+     - North
+     - M5, M7
+     - 4.0 ns out, shift
 
 A budget is the part of the clock period that the neighbouring block uses,
 counted from the mean clock arrival at this block's port registers. The block
@@ -206,7 +249,12 @@ uses the rest of the period, less the clock uncertainty. The functional budgets
 hold in the shift mode too. The earliest input and output delay is zero, so the
 block meets hold at every port on its own. Every input is driven by a
 ``BUFx2_ASAP7_75t_R`` and every output drives 4 fF. The scan budgets apply in
-the shift mode only. In the functional mode ``scan_en`` must be held at 0.
+the shift mode only, each on the clock of its chain (see Scan). In the
+functional mode ``scan_en`` must be held at 0, and the scan ports carry only a
+1.0 ns wire bound. ``rst_n`` has no clock and is bounded to 1.0 ns from the
+port to its synchronizer in both modes. Pins on the west and east edges
+alternate between M4 and M6, and those on the south and north edges between M5
+and M7.
 
 Samples
 =======
@@ -303,7 +351,10 @@ transfers. Registers marked *fabric* live in the ``hclk`` domain. Registers
 marked *core* live in the ``clk`` domain and are reached through a request and
 acknowledge handshake, so the slave holds ``ahb_hreadyout`` low until the core
 answers. Every register and field resets to 0, the fabric registers with
-``hresetn`` and the core registers with ``rst_n``.
+``hresetn`` and the core registers with ``rst_n``. The exceptions are
+``STATUS.BUSY`` and ``STATUS.CORE_RESET``, which follow the core through
+synchronizers, so after a fabric reset alone ``BUSY`` stays 1 until a run from
+before the reset has ended.
 
 .. list-table::
    :header-rows: 1
@@ -459,7 +510,7 @@ it rises and falls one cycle after the bits that drive it.
    * - [31:16]
      - ``ITERATIONS_DONE``
      - Iterations completed in the current or last run. Cleared when the core
-       accepts a trigger, counts modulo 2^16.
+       accepts a trigger, and held at 65535 once it gets there.
 
 .. list-table:: Tap words
    :header-rows: 1
@@ -493,10 +544,13 @@ Responses
 
 An access that has no effect receives the two-cycle AHB-Lite ERROR response.
 Reads and writes of fabric registers otherwise complete with no wait state,
-except that a ``CTRL`` write may take one, because its response depends on
-``ahb_hwdata``. A core-side access completes within 16 ``hclk`` periods while
-both domains are out of reset and the link between them is up. IDLE and BUSY
-transfers receive a zero-wait OKAY.
+except that a ``CTRL`` write always takes one, because its response depends on
+``ahb_hwdata``. A ``CTRL`` write that carries a command (``TRIGGER``,
+``SWAP``, or ``STOP`` while ``BUSY``) takes further wait states while the link
+between the domains is not up. A refused ``CTRL`` write gets its ERROR after
+the one wait state. A core-side access completes within 16 ``hclk`` periods
+while both domains are out of reset and the link between them is up. IDLE and
+BUSY transfers receive a zero-wait OKAY.
 
 .. list-table::
    :header-rows: 1
@@ -541,8 +595,9 @@ transfers receive a zero-wait OKAY.
        sees the core reset
      - ERROR
      - none
-   * - Core-side access while ``CORE_RESET`` is 0 but the link between the
-       domains is not yet up, as just after either reset
+   * - Core-side access, or ``CTRL`` write with a command, while
+       ``CORE_RESET`` is 0 but the link between the domains is not yet up, as
+       just after either reset
      - wait states
      - completes normally
    * - Any read of a mapped register
@@ -587,7 +642,8 @@ Capture timing
 --------------
 
 An iteration starts at the ``clk`` edge S at which the core accepts the trigger,
-or one clock after the previous iteration's swap. Counted at the ports:
+or at the edge W at which the previous iteration's swap loads the active taps.
+Counted at the ports:
 
 .. list-table::
    :header-rows: 1
@@ -617,10 +673,11 @@ the ``TRIGGER`` write until ``CORE_STATUS.CORE_BUSY`` reads 1, and again from
 the end of each capture until ``ITER_DONE`` is seen. The first valid sample after
 each such gap is then reference block 0.
 
-The active taps of a swap made at edge W take effect at one sample, the same for
-all eight streams, and no later than the sample taken at edge W. Samples taken
-a few clocks before W may already use them. Every sample is computed with one
-tap set, never a mix of two.
+The active taps of a swap made at edge W take effect from the ``sc_in_data``
+sample taken at edge W, the same for all eight streams. That sample and every
+later one are computed with the new taps, and every earlier one with the old
+taps, so no sample uses a mix of two tap sets. The same holds for a ``SWAP``
+outside a run.
 
 Where requests meet
 ===================
@@ -742,18 +799,25 @@ An access whose address phase lies in the first ``hclk`` cycle after
 ``hresetn`` rises completes normally on a fabric register, with the register's
 reset value as the starting point. A core-side access then waits until the link
 between the domains is up, within 8 ``hclk`` periods, and completes normally. A
-``TRIGGER`` in that first cycle is accepted unless a run from before the reset
-is still finishing. A core-side write that was pending when ``hresetn`` fell is
-either done whole or not at all, and the master receives no response for it.
+``TRIGGER`` in that first cycle waits for the link in the same way and is then
+accepted, unless a run from before the reset is still finishing. A core-side
+write that was pending when ``hresetn`` fell is either done whole or not at
+all, and the master receives no response for it.
 
 Scan
 ====
 
 The block is full scan, with 16 chains on ``scan_in[i]`` to ``scan_out[i]``.
-Each chain holds flops of one clock domain only and is balanced with the other
-chains of its domain. In the shift mode the tester drives ``clk`` and ``hclk``
-at 100 MHz and holds ``scan_en`` at 1. ``scan_en`` enables every clock gate and
-forces every SRAM's chip enable low, so no SRAM is written or read while
-scanning. In the functional mode ``scan_en`` is 0, ``scan_in`` is ignored and
-``scan_out`` is undefined. The flow writes the chain order and each chain's
-domain with the hand-off views.
+Chains 0 to 14 hold the ``clk`` flops and shift on ``clk``, and chain 15 holds
+the ``hclk`` flops and shifts on ``hclk``. The 15 ``clk`` chains hold equal
+numbers of flops to within one. In the shift mode the tester drives ``clk`` and
+``hclk`` at 100 MHz and holds ``scan_en`` at 1. ``scan_en`` enables every clock
+gate and forces every SRAM's chip enable low, so no SRAM is written or read
+while scanning. In the functional mode ``scan_en`` is 0, ``scan_in`` is
+ignored and ``scan_out`` is undefined.
+
+Each scan flop passes its inverted output (QN) to the next flop's scan input,
+and a chain can also hold inverters, so a chain may invert the data that passes
+through it. No file of the hand-off views lists the chains. You can trace each
+chain in the routed netlist from ``scan_out[i]`` back through the SI pins to
+``scan_in[i]``, which also gives its length and polarity.

@@ -12,7 +12,8 @@ DSP's 512-bit sample bus across its outline.
 
 The design is one flat ASAP7 level, ``abomey_iqp``, which is both the top
 module and the sign-off level. It runs at 1.0 GHz with six ``fakeram_256x128``
-SRAMs and about 51,000 placed cells. Because there is no hierarchy of hardened
+SRAMs. It was planned at about 51,000 placed cells and is about 82,000 at
+``TAPS`` = 1 (see Units). Because there is no hierarchy of hardened
 levels, flat timing across a hierarchy does not apply, and the whole IR-drop
 limit belongs to this level.
 
@@ -56,7 +57,9 @@ behind the wrappers listed here. The cell counts are the plan for
      - 8-point DFT, one block per clock
      - 3,500
    * - Adaptation engine
-     - ``iqp_adapt``
+     - ``iqp_adapt``, ``iqp_adapt_sums``, ``iqp_adapt_mac``,
+       ``iqp_adapt_update``, ``iqp_adapt_norm``, ``iqp_adapt_cmul``,
+       ``iqp_adapt_div``
      - ``clk``
      - Sums, normalized update, run control
      - 26,000
@@ -213,18 +216,20 @@ stream, which leaves no stage to spare, so each stage must close on its own.
 
 The coefficients are held Booth-recoded, reloaded when new active taps arrive,
 so the multipliers see only the data operand on their critical path. Half an
-output LSB is added as a constant row, so the rounding needs no increment.
-Registering the raw Booth rows in P3 would cost about 2,000 more flops at
-``TAPS`` = 2, which is why P3 also compresses. A swap
-changes the taps used by all lanes at one sample, and all ``TAPS`` products of
-a sample use one tap set. The valid bit travels with the data through the same
+output LSB is added in the free low bits of the input term's row, so the
+rounding needs no increment. Registering the raw Booth rows in P3 would cost
+about 2,000 more flops at ``TAPS`` = 2, which is why P3 also compresses. A swap
+changes the taps used by all lanes at one sample, and all ``TAPS`` products of a
+sample use one tap set. The valid bit travels with the data through the same
 seven registers.
 
 No pre-filter flop may drive more than 24 loads after routing. Each bit of a
 mirror sample drives about eight Booth selectors per product and feeds two
-products per tap, which gives about 16 loads per tap. The mirror samples and the
-recoded coefficients are therefore replicated per consumer group, about one
-copy per tap of each lane.
+products per tap, one for each output component, which gives about 16 loads
+per tap. Each lane therefore holds two copies of its mirror window in P2, one
+per output component, so a sample bit drives about eight selectors per tap,
+plus the input term of the partner lane, which is taken from the same copies.
+The recoded coefficients are likewise held apart per component.
 
 Pass-through
 ============
@@ -459,20 +464,27 @@ follow without a gap, so the last read is issued at 1,023 + ``OFFSET``.
    * - Read-back, bank 2
      - 831 to 1,086
    * - Last accumulate
-     - about 1,110
+     - about 1,100
    * - Normalized update, 8 bands of ``TAPS`` taps
-     - about 1,110 to 1,640
+     - about 1,100 to 1,335 at ``TAPS`` = 1
    * - Swap
-     - at most 1,650
+     - about 1,335 at ``TAPS`` = 1, at most 1,650
 
 The budget from reference block 0 to the swap is 1,650 clocks. The requirement
 is at most 1,700 clocks from the trigger to the swap, and the other 50 clocks
 cover the trigger's crossing into the core and the wait for the first valid
 sample. The next iteration starts in the clock after the swap, so with valid
 data held high an iteration also lasts at most 1,650 clocks from swap to swap.
-The update has about 540 clocks. It needs 16 ``TAPS`` divisions with quotients
-of up to 18 bits (32 divisions at ``TAPS`` = 2), so one shared divider must
-produce two quotient bits per clock.
+
+The last block reaches the sums about 12 clocks after its read is issued (four
+read stages, four channelizer stages and the accumulator). The update then has
+about 540 clocks of the budget and uses fewer than 300 at every ``TAPS``. It
+starts one band every 24 + 2 ``TAPS`` clocks, and each tap has a divider of its
+own, which forms the 18-bit I and Q quotients of one band together at one bit
+per clock. A band's divisions therefore take 18 clocks of its 26 to 30, and the
+last band's divisions and shadow write end about 50 clocks after it starts.
+This gives about 7 x (24 + 2 ``TAPS``) + 2 ``TAPS`` + 49 clocks from the end of
+the sums to the swap, 233 at ``TAPS`` = 1 and 265 at ``TAPS`` = 3.
 
 Control and run
 ===============
@@ -495,35 +507,40 @@ Clocks and modes
    * - Clock
      - Functional period
      - Shift period
-     - Uncertainty (hold, setup)
+     - Uncertainty (hold, setup in ``func``, setup in ``shift``)
    * - ``clk``
      - 1.0 ns
      - 10 ns
-     - 8 ps, 30 ps
+     - 8 ps, 30 ps, 75 ps
    * - ``hclk``
      - 2.5 ns, asynchronous to ``clk``
      - 10 ns
-     - 8 ps, 75 ps
+     - 8 ps, 75 ps, 75 ps
 
 There are two modes, each with its own SDC. In ``func`` both clocks run at their
 functional periods and ``scan_en`` is held at 0. In ``shift`` the tester drives
 both clock ports at 100 MHz, the SDC names the clocks ``clk`` and ``hclk`` again,
 and ``scan_en`` is 1. The functional port budgets apply in both modes, and the
-scan ports have 4.0 ns in and out in ``shift``.
+scan ports have 4.0 ns in and out in ``shift``, on ``clk`` for chains 0 to 14
+and on ``hclk`` for chain 15. In ``func`` they carry only a 1.0 ns bound.
 
 The block is full scan. After synthesis every flop is replaced by an ``SDFH``
 scan flop by the project's own script, because OpenROAD's ``scan_replace`` fails
-on ASAP7. There are 16 chains, each within one clock domain and balanced within
-it. The chains are stitched by location after global placement and reordered
-after the clock tree (see Clock tree). ``scan_en`` drives the SE pin of every ``ICGx1_ASAP7_75t_*`` gate and forces
-every SRAM's ``ce_in`` low.
+on ASAP7. There are 16 chains. Chains 0 to 14 share the ``clk`` flops equally,
+as 15 columns of the placed block, and chain 15 holds every ``hclk`` flop. The
+chains are stitched by location after global placement, with no chain ending
+on a synchronizer first stage, and reordered after the clock tree (see Clock
+tree). Each flop feeds its QN to the next SI. ``scan_en`` drives the SE pin of
+every scan flop and of every clock gate and forces every SRAM's ``ce_in`` low.
 
-Register groups with an enable are gated by Yosys ``clockgate`` through the
-``iqp_clock_gate`` wrapper. Datapath registers carry no reset. A control
-register that has both an enable and a reset takes the reset inside the enable,
-as ``if (en || rst) q <= rst ? '0 : d;``, so that the gate can still be
-inferred and the reset still reaches the flop. Every flop uses a synchronous
-reset or none, so every flop can be scanned.
+Yosys ``clockgate`` gates every register group of at least four flops that
+shares an enable with an ``ICGx1_ASAP7_75t_L``, with SE tied low until the scan
+step moves it onto ``scan_en``. The RTL instantiates no gate itself, so the
+``iqp_clock_gate`` wrapper and its mapping have no instance in the netlist.
+Datapath registers carry no reset. A control register that has both an enable
+and a reset takes the reset inside the enable, as ``if (en || rst) q <= rst ? '0
+: d;``, so that the gate can still be inferred and the reset still reaches the
+flop. Every flop uses a synchronous reset or none, so every flop can be scanned.
 
 Clock tree
 ----------
@@ -566,15 +583,21 @@ of 64 keep the gated subtrees two levels deep, so the delay buffers stay. The
 ungated register tree has six levels and three delay buffers ahead of it, and
 arrives within about 100 ps of the gated branches at SS.
 
-Three points of the tree are set by script after it is built:
+Four points of the tree are set by script after it is built:
 
-* The SRAM clock pins are hung on a tap 50 ps ahead of the mean arrival, so
-  that their write data keeps hold margin.
+* A leaf buffer that drives clock pins only and stands more than 25 um from
+  the centre of its sinks is moved there, with its dummy loads, so that a long
+  leaf wire drives one buffer input instead of many clock pins.
+* The SRAM clock pins are taken off the tree before it is built and hung back
+  on a tap, each through a BUFx8 of its own beside the pin, aimed 50 ps ahead
+  of the mean arrival (``SRAM_CLOCK_LEAD``), so that their write data keeps
+  hold margin.
 * The 129 loopback port registers stand in the SRAM channels, at the far end
   of the tree, where the register tree arrives up to 65 ps after its mean.
   They are taken off the tree before it is built and hung back in groups of
-  16, each with its own buffer. Each group's arrival is measured, and its tap
-  is chosen again five times, so that the group ends within about 15 ps of the
+  at most 16, each with its own BUFx8. A group never spans two 20 um columns or
+  more than 20 um of height. Each group's arrival is measured, and its tap is
+  chosen again five times, so that the group ends within about 15 ps of the
   mean.
 * The scan chains, stitched by location before the tree, are reordered in
   windows of 32 neighbours from the latest clock arrival to the earliest. This
@@ -635,14 +658,24 @@ synchronizer.
 The holding registers carry no reset and change only while no request is
 outstanding, which an assertion in the RTL checks from request to
 acknowledge. A fabric reset between the core's synchronized request and its use
-of the holding registers therefore cannot tear a tap write. Each side resets
-its own toggles on its own reset or on the synchronized reset of the other
-side, so either reset clears both ends of the handshake. The fabric starts a
-core-side access only while the synchronized link-up level is 1. It otherwise
-waits, or answers ERROR when the core is in reset, and a pending access ends
-with ERROR when the fabric sees the core reset. The fabric's event edge
-detectors reload their last-seen value without flagging an event while either
-domain is in reset, so no reset ever raises an interrupt.
+of the holding registers therefore cannot tear a tap write.
+
+Both ends of the handshake are cleared by one clear level of the fabric, which
+is raised by ``hresetn`` or by the synchronized core reset and held for at least
+three ``hclk`` periods. The fabric clears its toggles with it, and the core
+clears its own toggles when the level arrives through its synchronizer, not on
+``rst``. A core reset can be shorter than the round trip through the fabric, so
+the core stays down after ``rst`` until it has seen the clear level rise and
+fall again. This keeps the fabric from taking a cleared acknowledge toggle for
+an answer. The fabric starts a core-side access only while the synchronized
+link-up level is 1. It otherwise waits, or answers ERROR when the core is in
+reset, and a pending access ends with ERROR when the fabric sees the core reset.
+The link counts as up after a fabric reset only once the fabric has seen it drop
+and rise again. The fabric's event edge detectors reload their last-seen value
+without flagging an event while the link is down, and the core sends no event
+while it is down, so no reset ever raises an interrupt. The core's busy level is
+held for three ``clk`` cycles past the end of a run, longer than one ``hclk``
+period, so that the fabric never sees the core idle before the run's last event.
 
 Floorplan
 =========
@@ -650,9 +683,11 @@ Floorplan
 Outline
 -------
 
-The outline is a rectangle 1.6 times as tall as it is wide, sized so that cells
-and macros fill 54% of it at the floorplan. It is fixed at RTL freeze from the
-measured area and never grows.
+The die is a rectangle 1.6 times as tall as it is wide, and the core inside a
+2.16 um margin is sized so that cells and macros fill 54% of it at the
+floorplan. The margin is a whole number of rows and of M4 and M5 tracks, so the
+SRAMs, whose pins ``place_macro`` puts on track, stay flush with the core edge.
+It is fixed at RTL freeze from the measured area and never grows.
 
 The plan assumed 7,600 um2 of cells, which gave about 136 by 218 um. The table
 derives the outline from the synthesized area at ``TAPS`` = 1.
@@ -669,18 +704,23 @@ derives the outline from the synthesized area at ``TAPS`` = 1.
      - 8,427 um2
    * - Core area at 54% utilization, 19,216 / 0.54
      - 35,585 um2
-   * - Core width, sqrt(35,585 / 1.6), on the site grid
-     - 148.4 um
-   * - Core height, 1.6 x width, on the row grid
-     - 240.0 um
-   * - Die, with a 2.16 um margin on each side
+   * - Die width W from (W - 2 x 2.16)(1.6 W - 2 x 2.16) = 35,585
+     - 152.6 um
+   * - Core width, W - 4.32 rounded up to the 0.054 um site grid
+     - 148.3 um
+   * - Die, core width plus the margins, height 1.6 x width on the 0.27 um
+       row grid
      - 152.7 x 244.4 um
+   * - Core height, die height less the margins
+     - 240.0 um
 
 Bands
 -----
 
-The die is divided into four bands, from north to south. The heights follow
-from the pass-through's tracks, the cell area of each band and the SRAM height.
+The core is divided into four bands, from north to south. No placement
+region holds them. They follow from the side pins, which the floorplan script
+places at 0.192 um steps, and from the SRAM height, and the adaptation band
+takes the rest of the core height.
 
 .. list-table::
    :header-rows: 1
@@ -691,34 +731,38 @@ from the pass-through's tracks, the cell area of each band and the SRAM height.
      - Contents
      - Basis
    * - Control
-     - 28 um
+     - 30 um
      - AHB slave, register file, handshakes, reset synchronizers, the
-       pass-through's two flop columns at the west and east edges
-     - 513 pass-through nets on half the M4 and M6 tracks
+       pass-through flops of ``pt_in_valid`` and data bits 0 to 133
+     - 135 pass-through pins (25.9 um) from 4.0 um below the die's north edge,
+       and a 2.0 um gap
    * - Pre-filter
-     - 32 um
+     - 35 um
      - Eight lanes running west to east
-     - 13,000 cells (1,950 um2) at 45%
+     - Valid pins and eight lane slots of 21 pin steps (4.03 um), 33.3 um,
+       and a 2.0 um gap
    * - Adaptation
-     - 72 um
-     - Channelizer, correlators, accumulators, update unit, tap store
-     - 30,700 cells (4,600 um2) at 47%
+     - 90 um
+     - Channelizer, correlators, accumulators, update unit, tap store, the
+       flops of pass-through data bits 134 to 511
+     - The rest, with the other 378 pass-through pins (72.6 um) on its upper
+       side edges
    * - SRAM
-     - 86 um
+     - 85 um
      - Six SRAMs, three channels, 1.08 um halo around the macros
-     - 84 um macro height
+     - 84 um macro height and the halo
 
 The pass-through needs 513 east-west nets. Split as 293 on M4 (48 nm pitch) and
-220 on M6 (64 nm pitch), each on every second track, they need
-293 x 0.096 = 28.1 um and 220 x 0.128 = 28.2 um, which sets the control band at
-28 um. The pins themselves cannot be that dense. At 0.064 um the pass-through
-pins left 5,511 global-route overflows at the west corner, where the port
-buffers and the hold buffers of the first flop column crowd the pins, and at
-0.192 um they route cleanly but need 98.5 um of each side edge. The first
-135 pins of each side therefore fill the edge beside the control band, and the
-other 378 continue below the pre-filter lanes, beside the adaptation band. No
-pass-through net crosses the pre-filter band, and the mirror exchange runs
-north-south inside that band only.
+220 on M6 (64 nm pitch), each on every second track, they would need 293 x 0.096
+= 28.1 um and 220 x 0.128 = 28.2 um of one band. The pins themselves cannot be
+that dense. At 0.064 um the pass-through pins left 5,511 global-route overflows
+at the west corner, where the port buffers and the hold buffers of the first
+flop column crowd the pins, and at 0.192 um they route cleanly but need 98.5 um
+of each side edge. The first 135 pins of each side (the valid and data bits 0 to
+133) therefore fill the edge beside the control band, and the other 378 continue
+below the pre-filter lanes, beside the adaptation band. No pass-through net
+crosses the pre-filter band, and the mirror exchange runs north-south inside
+that band only.
 
 The ``sc_in`` and ``iq_out`` pins are ordered by pair, (0,7), (1,6), (2,5),
 (3,4), so the two lanes of a pair are neighbours and the exchange between them
@@ -731,13 +775,15 @@ SRAM band
 The six SRAMs stand upright along the south edge in three mirrored pairs, one
 pair per bank (Rb with Lb). In each pair the west SRAM is mirrored about its
 vertical axis (MY), so that the pin edges of both face a shared channel. The
-pairs stand back to back. The six macros take 6 x 16.72 = 100.3 um of the
-148.4 um core width. Flush with the core edges, with 1.08 um halos, each of
-the three channels comes out 16.0 um wide. A channel holds its two SRAMs' write
-and read registers and their hold buffers, about 520 um2 of cells over
-3 x 16.0 x 84 = 4,000 um2 in all. The
-``lb_in`` pins enter the south edge through the channels, about 43 to a
-channel.
+pairs stand back to back, from the west core edge, in the order R0, channel,
+L0, R1, channel, L1, R2, channel, L2. The six macros take 6 x 16.72 = 100.3 um
+of the 148.3 um core width, and the rest is split equally between the three
+channels on the site grid, 16.0 um from macro to macro. The 1.08 um halos take
+2.2 um of that, which leaves 13.8 um for cells. A channel holds its two SRAMs'
+write and read registers and their hold buffers, about 520 um2 of cells over
+3 x 13.8 x 84 = 3,500 um2 in all. The ``lb_in`` pins enter the south edge
+through the channels, 43 to a channel in bit order (``lb_in_valid`` last),
+centred in each channel at 0.192 um steps.
 
 The SRAMs' 50 ps hold requirement is met partly by useful skew. Their clock
 pins are taken off the register tree before CTS and joined to it early, so that
@@ -778,16 +824,24 @@ Pins
      - 124
      - M5, M7
 
-Signals route on M1 to M7 only.
+On each edge the pins alternate between the two layers. The side pins stand at
+0.192 um steps, and each stream's ``sc_in`` and ``iq_out`` pins share one lane
+slot, in the pair order 0, 7, 1, 6, 2, 5, 3, 4 from north to south. The north
+pins are centred at 0.768 um steps with the clocks and ``rst_n`` near the
+middle, in the order ``scan_in``, ``scan_en``, ``hresetn``, the AHB-Lite inputs,
+``hclk``, ``clk``, ``rst_n``, the AHB-Lite outputs, ``irq`` and ``scan_out``.
+
+Signals route on M2 to M7 and clocks on M4 to M7, inside the M1 to M7 that the
+requirement allows. M8 and M9 carry power only.
 
 Power grid
 ----------
 
-The grid uses the M1 and M2 followpins of the standard-cell rows, with straps on
-M8 and M9 and via stacks down to the rails and to the SRAMs' M4 supply
-stripes. The ``VDD`` and ``VSS`` pins are the M9 straps. Every channel gets its
-own M9 strap of each net, and the stacks to the SRAM stripes are no more than
-about 60 um apart.
+The grid uses the M1 and M2 followpins of the standard-cell rows, with M9 straps
+across the core, M8 straps over the SRAMs only, and via stacks down to the rails
+and to the SRAMs' M4 supply stripes. The ``VDD`` and ``VSS`` pins are the M9
+straps. Every channel gets its own M9 strap of each net, and the stacks to the
+SRAM stripes are no more than about 60 um apart.
 
 The static IR drop must stay within 3% of the supply on each rail, which is
 21 mV at the typical 0.7 V. Each SRAM is taken as 4 mW. The block is one level,
@@ -927,9 +981,9 @@ prefix ``bench_``.
      - at most 40,000
 
 The testbench sees a swap at the ports as the first ``iq_out`` sample computed
-with the new taps, seven clocks after it enters. That sample can enter slightly
-before the clock of the swap, so the figure can read a clock or two short, which
-the 50-clock margin covers.
+with the new taps, seven clocks after it enters. That sample is the one taken
+at the ``clk`` edge at which the active taps change, so with ``sc_in_valid``
+held high the figure counts to the swap exactly.
 
 The project's own scripts measure what the sign-off command does not: the
 pre-filter fanout, the SLVT share, utilization, pin sides, macro orientation,
