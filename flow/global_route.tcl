@@ -8,11 +8,6 @@ set ::clock_tree_built 1
 set_parasitics
 set_layers
 
-# Read constraints on estimated wires
-# The port budgets count from the register nearest the mean clock arrival, which is chosen with the wires in.
-estimate_parasitics -placement
-load_constraints
-
 # Split tie cells
 # Synthesis leaves single tie cells with up to 72 loads (tap_raddr[0] has 130 fF and 1.2 ns of slew), so each
 # load gets a tie cell of its own beside it.
@@ -25,7 +20,12 @@ detailed_placement
 # The clock ports already meet the root buffers of their trees.
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 detailed_placement
+
+# Read constraints on estimated wires
+# The port budgets count from the register nearest the mean clock arrival, which is chosen with the wires in.
+# buffer_ports refuses a session with parasitics (EST-0104), so the estimate and the constraints follow it.
 estimate_parasitics -placement
+load_constraints
 repair_design
 
 # Repair setup
