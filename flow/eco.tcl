@@ -29,7 +29,12 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0} {
 
 # Repair on extracted wires
 # Placed cells are locked, so that only new and resized cells move in legalization. Hold keeps a 10 ps margin,
-# because the new route moves every wire (by up to 37 ps of slack in run 014).
+# because the new route moves every wire (by up to 37 ps of slack in run 014). The global routes of the route
+# stage are kept, and only the nets that the repair touched are routed globally again.
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M7 0.15
+global_route -start_incremental
 set locked {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -46,8 +51,24 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 
-# Route again
-reroute_all eco
+# Route again in detail
+# The detailed router cannot take a routed database with a few nets ripped up: with the 336 touched nets of 168
+# changed cells destroyed and rerouted globally, it reached 889,273 markers at 30% of its first pass and 1.4
+# million at 60% (run 017 trial, as in runs 014 and 015). Every signal wire is therefore destroyed, and the
+# router starts again from the kept global routes.
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+set start [clock seconds]
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+set violations 0
+if {[file exists $reports/eco_drc.rpt]} {
+    set violations [llength [regexp -all -inline -line {^\s*violation type} [exec cat $reports/eco_drc.rpt]]]
+}
+puts "eco: router violations $violations, route [expr {[clock seconds] - $start}] s"
 global_connect
 write_db $build/eco.odb
 
