@@ -126,7 +126,7 @@ $(B)/final.gds: $(B)/final.odb flow/gds.py
 # Hand-off views
 # Each timing view is written in a session with its own corner alone.
 VIEWS := build/views
-VIEW_FILES := $(addprefix $(VIEWS)/abomey_iqp,.lef _SS.lib _FF.lib .v _func.sdc _shift.sdc)
+VIEW_FILES := $(addprefix $(VIEWS)/abomey_iqp,.lef _physical.v _SS.lib _FF.lib .v _func.sdc _shift.sdc)
 
 views: $(VIEW_FILES)
 
@@ -134,6 +134,8 @@ $(VIEWS)/abomey_iqp_%.lib: $(B)/final.odb flow/views.tcl constraints/func.sdc
 	mkdir -p $(VIEWS)
 	VIEW_CORNER=$* VIEWS_DIR=$(VIEWS) $(OPENROAD) flow/views.tcl > $(VIEWS)/views_$*.log 2>&1 || { tail -20 $(VIEWS)/views_$*.log; exit 1; }
 	grep '^views:' $(VIEWS)/views_$*.log
+
+$(VIEWS)/abomey_iqp_physical.v: $(VIEWS)/abomey_iqp.lef
 
 $(VIEWS)/abomey_iqp.lef: $(B)/final.odb flow/abstract.tcl
 	mkdir -p $(VIEWS)

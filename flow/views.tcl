@@ -21,10 +21,11 @@ close $source
 set sink [open $model_sdc w]
 puts -nonewline $sink [regsub -all -line {^set_driving_cell .*$} $text {# driving cell left out of the model}]
 close $sink
+# The SPEF goes in first, because the port budgets count from the register nearest the mean clock arrival, which
+# is chosen with the wires in.
+read_spef $views/abomey_iqp_$corner.spef
 set ::clock_tree_built 1
 read_sdc $model_sdc
-set_propagated_clock [all_clocks]
-read_spef $views/abomey_iqp_$corner.spef
 
 # Write the timing model
 write_timing_model -library_name abomey_iqp_$corner $views/abomey_iqp_$corner.lib
