@@ -182,16 +182,18 @@ picture:
 	$(PYTHON_EXE) scripts/layout_picture.py $(PICTURE_DIR)/cells.txt $(PICTURE) | tee $(PICTURE_DIR)/units.txt
 
 # Sign-off from a clean checkout
-# The project's own check targets are added to SIGNOFF_CHECKS. Both parts run, and the target fails if either fails.
-SIGNOFF_CHECKS ?= scan-flush reset-xcheck check-final
+# The project's own check targets are added to SIGNOFF_CHECKS. The whole run records its figures, and the release
+# run follows only when it and every own check passed.
+SIGNOFF_CHECKS ?= scan-flush reset-xcheck check-final views-readback
 
 signoff:
 	git diff --quiet HEAD || { echo "signoff: commit or drop the local changes first"; exit 1; }
 	rm -rf $(B) $(VIEWS)
 	$(MAKE) finish views
 	status=0; \
-	signoff run signoff/abomey_iqp.toml || status=1; \
+	signoff run signoff/abomey_iqp.toml --record || status=1; \
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check || status=1; done; \
+	[ $$status -eq 0 ] && signoff run signoff/abomey_iqp.toml --release --out build/signoff/release || status=1; \
 	exit $$status
 
 # Continuous integration

@@ -176,10 +176,12 @@ the run or test that covers it.
        the tree, and the loopback port registers are hung near the mean.
        Run 016 measured 383 ps of insertion and 87 ps of skew (from 492 and
        199 ps), 6,836 hold buffers at the tree stage (10,600 in run 015) and
-       92,574 routed cells (from 100,179). The insertion left is set by the
-       gated groups of about 280 flops, whose two-level subtrees the builder
-       balances with delay buffers, and stays above the 320 ps expected.
-     - runs 015 and 016, signoff ``clocks``
+       92,574 routed cells (from 100,179). Run 017 gave 382.8 and 88.9 ps,
+       and 93,801 routed cells with 1,409 scan-link buffers. The insertion
+       left is set by the gated groups of about 280 flops, whose two-level
+       subtrees the builder balances with delay buffers, and stays above the
+       320 ps expected.
+     - runs 015 to 017, signoff ``clocks``
    * - R-2
      - ``band_ok_reg`` met setup only because clock buffers were lent ahead
        of its clock pin after routing. Its cone negated, compared and
@@ -197,12 +199,14 @@ the run or test that covers it.
      - Medium
      - Open. An incremental ECO (wires of the changed nets destroyed, those
        nets routed between ``global_route -start_incremental`` and
-       ``-end_incremental``) failed three ways in the detailed route, with
-       885,057 markers as soon as the router reached routed regions, even
-       with only the changed nets' guides. The ECO still routes the whole
-       design, and hold is repaired on the global routes in both modes with
-       a 12 ps margin, so that the ECO is seldom needed.
-     - run 015, run 016
+       ``-end_incremental``) failed four times in the detailed route. The
+       last try (336 nets of 168 changed cells) reached 889,273 markers at
+       30% of the first pass and 1.4 million at 60%. The ECO now keeps the
+       route stage's global routes and reroutes globally only the touched
+       nets, but still destroys every signal wire before the detailed
+       route, which took 2,578 s in run 017. Setup moved from +25.7 to
+       +27.3 ps across that route.
+     - runs 015 to 017
    * - R-4
      - Hold in shift was repaired only for the scan inputs, by adding their
        constraints to the functional SDC, and ``scan_in[14]`` missed by
@@ -210,11 +214,13 @@ the run or test that covers it.
      - Medium
      - After the tree, ahead of the detailed route and after the ECO, a
        session of its own loads ``constraints/shift.sdc`` and repairs hold in
-       shift. Open: sign-off still finds 9 scan inputs missing by up to
-       55.1 ps at SS (run 016), because the flow reads the SDC before its
-       parasitics and so times the ports against another reference register
-       than sign-off.
-     - runs 015 and 016, signoff ``slack`` in ``shift``
+       shift. Every session reads its SDC after the wires are estimated or
+       extracted, so that ``at_mean_arrival`` picks the same reference
+       register as sign-off. Read before the wires, it picked another, and
+       sign-off found 9 scan inputs missing by up to 55.1 ps at SS in run
+       016. In run 017 the session after the tree found and repaired
+       -74.1 ps, and sign-off passed hold in both modes at every corner.
+     - runs 015 to 017, signoff ``slack`` in ``shift``
    * - R-5
      - 46 M7.W.2 markers on the 14-cut M4-to-M9 via stacks of the SRAM grid.
      - High
@@ -241,3 +247,32 @@ the run or test that covers it.
        predicts. The four-state check also runs on the synthesized netlist.
      - ``make scan-flush``, ``make reset-xcheck``, each seen to fail on that
        input
+   * - R-8
+     - Clock-pin slew read 69.0 ps at TT against 60 ps on ten loopback write
+       data flops (run 016). The tree builder had left leaf buffers of their
+       gate at H-tree points up to 79 um from their sinks, and loopback port
+       registers up to 56 um apart shared one hang-back buffer.
+     - Medium
+     - Leaf buffers that drive clock pins only are moved to the centre of
+       their sinks, and the hang-back groups stay within one 20 um column
+       and 20 um of height. The worst clock-pin slew is 27.1 ps at TT in run
+       017.
+     - run 017, signoff ``clocks``
+   * - R-9
+     - Hold at scan inputs was read up to 23 ps worse by extraction than by
+       the global-route estimate, and one link missed by 2.5 ps at FF
+       (run 016).
+     - Medium
+     - Every scan input under 16 ps on the global routes gets one buffer
+       ahead of the detailed route (1,409 in run 017), and the ECO repairs
+       what extraction still finds. Hold is met with 6.5 ps at FF.
+     - run 017, signoff ``slack``
+   * - R-10
+     - The clock gates are inferred by Yosys ``clockgate`` as
+       ``ICGx1_ASAP7_75t_L`` cells. The RTL's ``iqp_clock_gate`` wrapper,
+       through which the requirements place every clock gate, has no
+       instance.
+     - Low
+     - Open. Mapping ``clockgate`` to the wrapper changes synthesis and so
+       every stage after it; it has not been done.
+     - specification, section Clocks and modes

@@ -11,9 +11,9 @@ test the block in the chip. The ports, registers and their timing at the ports
 are given in the ABOMEY-IQP interface.
 
 The outline, pin, supply and timing figures below were read from the final
-database of run 016 and from the views written from it. That database is the
-run's detailed route with fill, without an ECO. How each figure was obtained is
-given with it.
+database of run 017 and from the views written from it. That database was built
+from a clean checkout by ``make finish``, ECO included. How each figure was
+obtained is given with it.
 
 Neighbours
 ==========
@@ -187,8 +187,7 @@ both corners in two forms. The Liberty views give the clock tree path from the
 clock pin to the registers on the rising edge, without the 5% derates of the
 block's constraints. The block's own timing measures each register's arrival
 midway between its early and late values, from the clock source and through the
-BUFx2 driver that the constraints place on the clock port (47 to 69 ps on
-``clk`` at SS in the path reports of the final database). Budgets at the ports
+BUFx2 driver that the constraints place on the clock port. Budgets at the ports
 are counted from the mean of these arrivals.
 
 .. list-table::
@@ -201,23 +200,23 @@ are counted from the mean of these arrivals.
      - Register arrival in the block's timing (ps)
    * - ``clk``
      - SS
-     - 264.6 to 363.8
-     - mean 382.7, from 337.8 to 425.2 over 11,815 registers
+     - 264.6 to 365.3
+     - mean 382.8, from 337.8 to 426.8 over 11,815 registers
    * - ``clk``
      - FF
-     - 168.4 to 224.5
-     - mean 217.9, from 194.5 to 244.4
+     - 168.0 to 225.4
+     - mean 218.0, from 194.2 to 245.3
    * - ``hclk``
      - SS
-     - 117.0 to 131.0
-     - mean 161.3, from 156.8 to 164.0 over 157 registers
+     - 116.7 to 130.8
+     - mean 162.5, from 157.5 to 165.8 over 157 registers
    * - ``hclk``
      - FF
-     - 70.4 to 78.6
-     - mean 90.3, from 86.7 to 92.7
+     - 70.5 to 79.7
+     - mean 90.9, from 87.2 to 94.1
 
 The six SRAM clock pins are hung on taps ahead of the register tree. They see
-``clk`` from 357.7 to 384.3 ps at SS and from 206.9 to 216.0 ps at FF. These
+``clk`` from 359.8 to 384.8 ps at SS and from 203.6 to 216.2 ps at FF. These
 two ranges are estimates, because the SRAM has a typical view only.
 
 Resets
@@ -304,11 +303,11 @@ hold) but not its 5% derates, which the tool sets aside while it builds the
 model. Note that the derates and uncertainty of your chip timing apply to the
 model's arcs on top of the block's own uncertainty. Because the model leaves
 out the derates and the drivers, a Liberty figure cannot be subtracted exactly
-from a budget to give the in-block slack. For example, ``sc_in_data[19]`` has a
-setup figure of -135.4 ps at SS, so its data may reach the pin up to 1,135 ps
+from a budget to give the in-block slack. For example, ``sc_in_data[27]`` has a
+setup figure of -133.1 ps at SS, so its data may reach the pin up to 1,133 ps
 after the clock edge at ``clk``. The block's own check puts the mapper's data
-400 ps after the reference register's clock, 810 ps after the source edge, and
-leaves 331.1 ps at ``u_prefilter.input_data[19]_reg``.
+400 ps after the clock of the reference register, which arrives near the mean
+of 382.8 ps, and leaves 330.9 ps at ``u_prefilter.input_data[27]_reg``.
 
 .. list-table::
    :header-rows: 1
@@ -322,63 +321,63 @@ leaves 331.1 ps at ``u_prefilter.input_data[19]_reg``.
      - Hold slack at FF (ps)
    * - ``sc_in_*``
      - 400 and 0 in
-     - setup -135.0, hold 211.6
-     - setup -99.1, hold 140.5
-     - 331.1
-     - 22.6
+     - setup -133.1, hold 226.4
+     - setup -98.4, hold 145.8
+     - 330.9
+     - 14.4
    * - ``lb_in_*``
      - 500 and 0 in
-     - setup -131.4, hold 225.8
-     - setup -105.0, hold 149.7
-     - 224.5
-     - 10.8
+     - setup -148.1, hold 223.7
+     - setup -94.1, hold 149.2
+     - 246.0
+     - 12.4
    * - ``pt_in_*``
      - 550 and 0 in
-     - setup -126.5, hold 211.3
-     - setup -95.4, hold 141.3
-     - 171.8
-     - 22.7
+     - setup -129.7, hold 222.4
+     - setup -96.4, hold 144.5
+     - 177.8
+     - 14.7
    * - AHB-Lite inputs, ``hresetn``
      - 1,250 and 0 in
-     - setup 353.7, hold 58.1
-     - setup 182.9, hold 43.4
-     - 648.1
-     - 13.6
+     - setup 354.6, hold 58.3
+     - setup 186.0, hold 43.9
+     - 646.8
+     - 12.4
    * - ``rst_n``
      - 1,000 max delay
-     - setup -255.9
-     - setup -162.0
+     - setup -256.4
+     - setup -162.2
      - 952.4
      - no check
    * - ``scan_in``
      - 1,000 max delay
-     - setup -77.6
-     - setup -49.8
-     - 832.6
+     - setup -21.3
+     - setup -19.7
+     - 739.9
      - no check
    * - ``iq_out_*``
      - 450 and 0 out
-     - 451.1 rise, 450.5 fall
-     - 258.4 rise, 257.8 fall
-     - 378.9
-     - 29.6
+     - 463.6 rise, 461.4 fall
+     - 264.4 rise, 263.6 fall
+     - 376.3
+     - 30.7
    * - ``pt_out_*``
      - 550 and 0 out
-     - 466.8 rise, 465.2 fall
-     - 271.4 rise, 271.5 fall
-     - 262.3
-     - 28.9
+     - 474.8 rise, 471.8 fall
+     - 275.4 rise, 275.2 fall
+     - 264.5
+     - 30.5
    * - AHB-Lite outputs, ``irq``
      - 1,250 and 0 out
-     - 472.1 rise, 499.6 fall
-     - 268.9 rise, 272.5 fall
-     - 781.9
-     - 48.9
+     - 486.9 rise, 511.7 fall
+     - 276.0 rise, 279.1 fall
+     - 780.8
+     - 50.2
    * - ``scan_out``
      - 1,000 max delay
-     - 550.3 rise, 539.2 fall
-     - 318.0 rise, 322.7 fall
-     - 753.9
+     - 563.9 rise, 551.2 fall
+     - 324.2 rise, 328.9 fall
+     - 753.8
      - no check
 
 The AHB-Lite rows are timed on ``hclk`` and the others on ``clk``. In the
@@ -394,7 +393,7 @@ and fall, read by ``make views-readback`` (see the ABOMEY-IQP own checks,
 section Hand-off view readback). The slacks come from the same target, which
 reads ``build/flow/final.odb`` with the extracted parasitics of the views into
 one OpenROAD session per corner and the functional constraints after
-``set ::clock_tree_built 1``. Both are from the final database of run 016. The
+``set ::clock_tree_built 1``. Both are from the final database of run 017. The
 target also prints the setup slack at FF and the hold slack at SS. No port
 path of the table passes through an SRAM, so none of these figures rests on
 the SRAM's typical-only model.
@@ -402,22 +401,19 @@ the SRAM's typical-only model.
 Hold at the chip level
 ----------------------
 
-The block's own timing keeps at least 10.8 ps of hold slack at FF on every
-path from or to a port (``lb_in``, the smallest). A flat check on ASAP7 reads
+The block's own timing keeps at least 12.4 ps of hold slack at FF on every
+path from or to a port (``lb_in`` and the AHB-Lite inputs, the smallest). A flat check on ASAP7 reads
 hold 4 to 6 ps worse inside a block than in the block timed alone. You must
 therefore keep a hold margin of at least 6 ps on every path into and out of
 the block when you time the chip, and you must allow for paths inside the
 block to read 4 to 6 ps worse than the block's own figures when you time the
 chip flat.
 
-Inside the block, 57 endpoints have less than 6 ps of hold slack at FF in the
-final database of run 016, so they can read as violations in a flat check:
-
-* 31 scan inputs (``SI``), one of which already misses hold by 2.5 ps
-  (``u_cdc.response_data[26]_reg``).
-* 23 loopback write data registers (``u_capture.lb_wdata``), from 1.3 ps.
-* The chip enables (``ce_in``) of three SRAMs, from 0.1 ps. These three
-  figures are estimates, because they rest on the SRAM's typical-only model.
+Inside the block, the worst hold slack at FF is 6.5 ps in the final database
+of run 017, and no endpoint has less than 6 ps, so a flat check that reads
+hold up to 6 ps worse still finds none below zero. Scan inputs that stood at
+the margin after the global route each got one more buffer ahead of the
+detailed route for this reason (1,409 in run 017).
 
 The scan inputs keep a hold check in the functional mode, because the cell
 library gives ``SI`` one hold check that does not depend on ``SE``.
@@ -479,10 +475,16 @@ pins:
 
 Signals inside use M1 to M7. The block's grid uses the M1 and M2 rails, the M9
 straps and, over the SRAMs only, M8 straps. Route chip signals around the
-block, since the LEF obstructs every layer over it. The block's static IR drop
-is held within 3% of the supply at its own M9 pins, with 4 mW for each SRAM.
-The chip's drop down to those pins adds to it, so the chip grid must keep its
-own share of the supply's budget.
+block, since the LEF obstructs every layer over it.
+
+The block draws 69.9 mW on the workload of the bench at TT (run 017). The
+sign-off power report gives 40.9 mW of it to the six SRAMs and 7.4 mW to the
+clock tree. Its own static IR drop is 9.3 mV, 1.33% of the 0.7 V supply,
+measured from ideal sources on its twelve VDD and twelve VSS M9 straps. The
+drops of the block and of the chip grid add, so the chip grid may drop at
+most the remaining 1.67% (11.7 mV) from the supply to the block's M9 pins.
+These figures are estimates, because the SRAM's power comes from its
+typical-only model and the activity from a simulation without cell delays.
 
 Scan
 ====
@@ -521,6 +523,9 @@ Hand-off views
    * - Routed netlist (Verilog)
      - ``abomey_iqp.v``
      - Chip netlist, equivalence and gate-level simulation
+   * - Routed netlist with physical cells
+     - ``abomey_iqp_physical.v``
+     - Chip-level LVS, with taps, fillers and supply pins
    * - SPEF
      - ``abomey_iqp_SS.spef``, ``abomey_iqp_FF.spef``
      - Parasitics of the routed block
@@ -542,4 +547,4 @@ the figures of this note to ``build/views/readback.txt``.
 
 The hand-off also contains a capture-and-converge run on the routed netlist,
 which shows the taps settling within 40,000 core clocks against the reference
-model.
+model (run 018 in runs/, at most 21,319 clocks over four starting states).

@@ -789,10 +789,10 @@ The SRAMs' 50 ps hold requirement is met partly by useful skew. Their clock
 pins are taken off the register tree before CTS and joined to it early, so that
 they are clocked about 50 ps ahead of the flops that write them. At the fast
 corner this skew shrinks to about 29 ps, so hold buffers are still needed in
-the channels. In the final database of run 016 the SRAM clock pins arrive 0 to
-25 ps ahead of the register mean at SS (an estimate, since the SRAM has a
-typical view only), less than the 50 ps aimed at, because the tap is chosen
-before the hold buffers and the routed wires are known.
+the channels. In the final database of run 017 the SRAM clock pins arrive from
+23 ps ahead of to 2 ps after the register mean at SS (an estimate, since the
+SRAM has a typical view only), less than the 50 ps aimed at, because the tap is
+chosen before the hold buffers and the routed wires are known.
 
 Pins
 ----

@@ -30,3 +30,7 @@ run,stage,taps,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,hold_buffers,cl
 016,global_route,1,0.7,0.0,-5.2,0,,13228,91674,,,34 input and 725 output port buffers
 016,route,1,28.5,0.0,-2.5,0,0,13293,92574,900,,hold repaired on global routes with 12 ps margin (73 shift and 827 func buffers); extracted hold misses on one scan link at FF
 016,final,1,28.5,0.0,-55.1,0,0,13293,92574,,,"sign-off: route stage with fill, no ECO; hold -2.5 ps func FF (1 endpoint) and -55.1 ps shift SS (9); clock slew 69.0 ps at TT; DRC clean; IR 1.32%"
+017,cts,1,0.2,0.0,6.4,,,13163,90762,6781,,clean build; SDC read after the wire estimate; 10 far leaf buffers moved; worst clock-pin slew 37.4 ps at SS on estimates; shift session repaired -74.1 ps with 31 buffers
+017,route,1,25.7,0.0,-1.1,0,0,13365,93560,1938,,"482 func and 47 shift hold buffers on global routes (margin 12 ps) and 1,409 scan-link buffers; extracted hold -1.1 ps at FF on 3 endpoints"
+017,eco,1,27.3,0.0,6.5,0,0,13383,93801,240,,ECO on extracted wires: 240 hold buffers; kept global routes and a full detailed route of 2578 s; shift session found +6.5 ps
+017,final,1,27.3,0.0,6.5,0,0,13383,93801,8959,2869,"sign-off: every check passes on the design (slack and clocks reported only for stale pending rows); clock slew 27.1 ps at TT; IR 1.33%; hold buffers 7,550 plus 1,409 scan-link buffers"
