@@ -135,8 +135,19 @@ The project's own checks passed on the same database: the scan flush (16 chains,
 check, and the readback of the hand-off views (LEF, Liberty at SS and FF, and the block's own port timing at each
 corner). The readback found no endpoint under 6 ps of hold slack at FF.
 
-The release run, ``signoff run --release``, followed on the same database and compared its figures with this
-run's record; its result is in the README.
+The release run, ``signoff run --release``, followed on the same database at commit ``b0a2161``, with the two
+stale rows removed, and compared its figures with this run's record:
+
+::
+
+    PASS  slack        36 of 36 items passed, 898 s
+    PASS  drc          3 of 3 items passed, 1224 s
+    PASS  clocks       16 of 16 items passed, 2451 s
+    PASS  routing      6 of 6 items passed, 3021 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS abomey_iqp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Commit ``b0a2161`` is release 1.0.
 
 Left open
 ---------
