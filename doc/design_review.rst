@@ -276,3 +276,16 @@ the run or test that covers it.
      - Open. Mapping ``clockgate`` to the wrapper changes synthesis and so
        every stage after it; it has not been done.
      - specification, section Clocks and modes
+   * - R-11
+     - The interface stated that ``BUSY`` falls no later than one ``hclk``
+       cycle after a run's last event. Read from the RTL, the core holds its
+       busy level three ``clk`` cycles after sending the event, and the level
+       and the event cross on separate synchronizers, so a late synchronizer
+       can delay the fall by a second ``hclk`` cycle.
+     - Low
+     - The interface now gives one cycle, or two with a late synchronizer.
+       A ``TRIGGER`` written after the read that saw the event still meets
+       ``BUSY`` low, since its data phase comes at least two cycles after the
+       event. This rests on reading the RTL only; no simulation forces a late
+       synchronizer.
+     - none (listed weakness)

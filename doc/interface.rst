@@ -623,9 +623,9 @@ Iterations
    to ``ITERATIONS_DONE``. The next iteration starts in the clock after the
    swap. The last iteration, by count or after ``STOP``, also sets
    ``RUN_DONE``, in the same ``hclk`` cycle as its ``ITER_DONE`` or the next.
-   ``BUSY`` falls no later than one ``hclk`` cycle after the run's last event
-   is set, so a ``TRIGGER`` written after software has seen that event is
-   accepted.
+   ``BUSY`` falls one ``hclk`` cycle after the run's last event is set, or
+   two when a synchronizer resolves late, so a ``TRIGGER`` whose data phase
+   follows the read that saw that event is accepted.
 
 Stopping
    ``STOP`` ends the run after the swap of the current iteration. If the

@@ -24,7 +24,7 @@ views at commit `50bad75` (whose changes touch only the view scripts), and ran t
 their pending rows from run 016 were still listed with nothing failing under them, and those rows are removed. The
 release run followed on the same database and compared its figures with that run's record.
 runs/017-clean-build-and-closure.rst records the run, and runs/018-converge-on-routed-netlist.rst the capture and
-converge runs on the routed netlist.
+converge runs on the routed netlist. Commits after `b0a2161` change documents only.
 
 Open, with their figures and causes:
 
