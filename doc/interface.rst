@@ -609,10 +609,12 @@ Runs
 
 Starting a run
    A ``CTRL`` write with ``TRIGGER`` = 1, accepted while ``BUSY`` and
-   ``CORE_RESET`` are 0, starts a run. The core takes ``OFFSET``, ``STEP`` and
-   ``ITERATIONS`` when the trigger reaches it, and the ``ITERATIONS`` value of
-   the triggering write itself is used. These settings cannot change during the
-   run, because writes to them are refused while ``BUSY``. The accepted trigger
+   ``CORE_RESET`` are 0, starts a run. The run uses the ``OFFSET`` and
+   ``STEP`` values in force when the ``TRIGGER`` was accepted and the
+   ``ITERATIONS`` value of the triggering write itself, even if a fabric reset
+   clears the registers before the trigger reaches the core. These settings
+   cannot change during the run, because writes to them are refused while
+   ``BUSY``. The accepted trigger
    clears ``STATUS.CAPTURE_ERROR`` and, in the core, copies every active tap
    into its shadow tap (shadow = 128 x active). Every accepted ``TRIGGER``
    starts exactly one run.
@@ -802,7 +804,10 @@ between the domains is up, within 8 ``hclk`` periods, and completes normally. A
 ``TRIGGER`` in that first cycle waits for the link in the same way and is then
 accepted, unless a run from before the reset is still finishing. A core-side
 write that was pending when ``hresetn`` fell is either done whole or not at
-all, and the master receives no response for it.
+all, and the master receives no response for it. A ``CTRL`` command pending
+when ``hresetn`` fell is likewise either done whole or not at all. A
+``TRIGGER`` that is done starts a run with its own settings, as in Starting a
+run.
 
 Scan
 ====

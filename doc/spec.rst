@@ -722,8 +722,9 @@ synchronizer.
      - trigger, stop, swap
      - Toggles, synchronized and edge-detected in the core
    * - fabric to core
-     - ``OFFSET``, ``STEP``, ``ITERATIONS``
-     - Held data, qualified by the synchronized trigger
+     - ``OFFSET``, ``STEP``, ``ITERATIONS`` of the run
+     - Held data, copied at the edge that sends the trigger and qualified by
+       the synchronized trigger
    * - fabric to core
      - core-side access request
      - Toggle with a holding register (address, write, data)
@@ -743,7 +744,14 @@ synchronizer.
 The holding registers carry no reset and change only while no request is
 outstanding, which an assertion in the RTL checks from request to
 acknowledge. A fabric reset between the core's synchronized request and its use
-of the holding registers therefore cannot tear a tap write.
+of the holding registers therefore cannot tear a tap write. The run settings
+cross in the same way. ``iqp_ahb_regs`` copies ``OFFSET``, ``STEP`` and the
+triggering write's ``ITERATIONS`` into registers without reset at the ``hclk``
+edge that sends the trigger toggle, and the next copy waits for the next
+accepted ``TRIGGER``, which ``BUSY`` holds off until the run has ended. A
+fabric reset just after the trigger leaves clears the registers that software
+reads, but not the copy that the core samples two to three ``clk`` cycles
+later. An assertion checks that the copy is stable when the core samples it.
 
 Both ends of the handshake are cleared by one clear level of the fabric, which
 is raised by ``hresetn`` or by the synchronized core reset and held for at least
@@ -990,6 +998,11 @@ interface, reads vectors that the model generates, and keeps every run under
      - ``hresetn`` alone in mid-traffic and mid-run. The iteration finishes
        without an event, a ``TRIGGER`` while it finishes gets ERROR, and an
        ``OFFSET`` write in the first cycle after the reset is read back.
+       ``hresetn`` also falls just after the edge that sends a ``TRIGGER``,
+       at both ``clk`` phases of that edge, with the loopback valid only in
+       the window of the programmed ``OFFSET``. Either no run starts, or the
+       run ends with ``ITERATIONS_DONE`` 1 and shadow and active taps equal to
+       the model's for the programmed ``OFFSET`` and ``STEP``.
    * - AHB errors
      - Every ERROR case of the response table, ``IRQ_STATUS`` clears racing an
        event, and commands written back to back.

@@ -28,9 +28,11 @@ report_corner_timing eco_before
 set setup_margin 30
 set setup_slack [sta::worst_slack -max]
 set hold_slack [sta::worst_slack -min]
+# A clean database is passed on as the route stage wrote it, because this session has extracted it and a database
+# written after extraction has lost the router's patches.
 if {$setup_slack >= $setup_margin && $hold_slack >= 0.0} {
     puts "eco: nothing to repair"
-    write_db $build/eco.odb
+    file copy -force $build/route.odb $build/eco.odb
     exit
 }
 

@@ -105,6 +105,9 @@ module iqp_ahb_regs #(
   logic [7:0]  iterations;
   logic [5:0]  offset;
   logic [2:0]  step;
+  logic [7:0]  run_iterations;
+  logic [5:0]  run_offset;
+  logic [2:0]  run_step;
   logic [2:0]  irq_enable;
   logic [2:0]  irq_status;
   logic [2:0]  irq_clear;
@@ -305,9 +308,20 @@ module iqp_ahb_regs #(
       irq_enable <= hrst ? 3'd0 : ahb_hwdata[2:0];
   end
 
-  assign f_offset = offset;
-  assign f_step = step;
-  assign f_iterations = iterations;
+  // Copy the run settings as the trigger leaves
+  // The copy has no reset. The core samples it two to three clocks after the trigger toggle, and a fabric reset
+  // just after the sending edge would otherwise clear the settings before then.
+  always_ff @(posedge hclk) begin
+    if (f_trigger && !hrst) begin
+      run_offset <= offset;
+      run_step <= step;
+      run_iterations <= ahb_hwdata[15:8];
+    end
+  end
+
+  assign f_offset = run_offset;
+  assign f_step = run_step;
+  assign f_iterations = run_iterations;
 
   // Track the trigger until the core answers
   always_ff @(posedge hclk) begin

@@ -320,6 +320,9 @@ module iqp_cdc_handshake (
 
   core_hold_stable: assert property (@(posedge clk) disable iff (core_down)
     !$past(serving) || !serving || $stable({hold_write, hold_addr, hold_wdata}));
+
+  settings_stable_at_core: assert property (@(posedge clk)
+    !cmd_trigger || $stable({f_offset, f_step, f_iterations}));
 `endif
 
 endmodule

@@ -65,5 +65,5 @@ reason = "the response holding register is written before the acknowledge toggle
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ahb_regs.offset[*]_reg", "u_ahb_regs.step[*]_reg", "u_ahb_regs.iterations[*]_reg"]
-reason = "OFFSET, STEP and ITERATIONS are held while a run is busy and sampled by the core on the synchronized trigger toggle"
+from = ["u_ahb_regs.run_offset[*]_reg", "u_ahb_regs.run_step[*]_reg", "u_ahb_regs.run_iterations[*]_reg"]
+reason = "the run settings are copied, with no reset, at the hclk edge that sends the trigger toggle and change only at a later trigger, which waits for BUSY to fall; the core samples them on the synchronized trigger toggle, and an assertion holds them stable there"
