@@ -286,18 +286,20 @@ the run or test that covers it.
      - signoff ``rtl``, ``equiv`` and ``gatesim`` on the synthesized netlist
        (run 019)
    * - R-11
-     - The interface stated that ``BUSY`` falls no later than one ``hclk``
-       cycle after a run's last event. Read from the RTL, the core holds its
-       busy level three ``clk`` cycles after sending the event, and the level
-       and the event cross on separate synchronizers, so a late synchronizer
-       can delay the fall by a second ``hclk`` cycle.
+     - The interface gave software no exact bound for the fall of ``BUSY``
+       after a run's last event. The core holds its busy level three ``clk``
+       cycles after sending the event, and the level and the event cross on
+       separate synchronizers.
      - Low
-     - The interface now gives one cycle, or two with a late synchronizer.
-       A ``TRIGGER`` written after the read that saw the event still meets
-       ``BUSY`` low, since its data phase comes at least two cycles after the
-       event. This rests on reading the RTL only; no simulation forces a late
-       synchronizer.
-     - none (listed weakness)
+     - The interface states that ``BUSY`` falls in the same ``hclk`` cycle as
+       the run's last event is set, or in the next. The event passes through
+       the ``IRQ_STATUS`` register, and the busy level reaches ``STATUS``
+       through its synchronizer alone, so the two land on the same edge or
+       the busy level one edge later. Both bounds need an ``hclk`` period of
+       1.5 to 3 ``clk`` periods, which the integration notes state.
+     - ahb_errors run (a ``TRIGGER`` after the last event is seen is
+       accepted). The cycle of the fall rests on reading the RTL, and no
+       testbench run checks it (listed weakness).
 
 Release 1.1 review
 ------------------

@@ -181,8 +181,9 @@ Clocks
 
 The block treats ``clk`` and ``hclk`` as asynchronous and makes every crossing
 inside, so you need no phase relation between them and no crossing
-constraint outside. Both clocks must run whenever either reset is asserted or
-released. In the shift mode the tester drives both clock ports at 100 MHz.
+constraint outside. The crossings need an ``hclk`` period of 1.5 to 3 ``clk``
+periods (2.5 at 1.0 GHz and 400 MHz). Both clocks must run whenever either
+reset is asserted or released. In the shift mode the tester drives both clock ports at 100 MHz.
 
 Each clock is one tree from its pin on the north edge, driven by a BUFx16f at
 the pin, built of BUFx4, BUFx8 and BUFx12 cells and clock gates, and routed on
@@ -419,8 +420,9 @@ Inside the block, the worst hold slack at FF is 6.7 ps in the final database
 of run 024 in sign-off, and no endpoint has less than 6 ps, so a
 flat check that reads hold up to 6 ps worse still finds none below zero.
 
-The scan inputs keep a hold check in the functional mode, because the cell
-library gives ``SI`` one hold check that does not depend on ``SE``.
+The functional constraints skip hold from ``scan_in`` (Scan ports in the
+``func`` SDC), because nothing samples the chains in that mode. The ``shift``
+mode times those paths for hold at both corners.
 
 Loopback input
 ==============
@@ -438,6 +440,9 @@ The adaptation works only when the loopback receiver meets these requirements.
   7 + D.
 * ``lb_in_valid`` stays high through every capture window, 768 clocks long.
   A gap discards the iteration and ends the run with ``CAPTURE_ERROR``.
+* Each band reaches ``lb_in`` at 0.16 to 0.30 of its transmit level. Below
+  that the taps wander with the 8-bit quantization, and above it the
+  composite clips.
 
 Pass-through
 ============

@@ -315,7 +315,7 @@ Loopback input
 ==============
 
 ``lb_in_data`` carries the loopback receiver's view of this instance's half
-band, eight composite samples per clock. The receiver must meet three
+band, eight composite samples per clock. The receiver must meet four
 requirements, because the adaptation cannot correct a violation of any of them.
 
 Frequency plan
@@ -337,6 +337,12 @@ Block alignment
 Continuity
    ``lb_in_valid`` must stay high for the 768 consecutive clocks in which a
    capture takes loopback words. A gap there discards the iteration.
+
+Level
+   Each band reaches ``lb_in`` at 0.16 to 0.30 of its transmit level. Below
+   that the taps wander with the 8-bit quantization, and above it the
+   composite clips. The settling time of the ABOMEY-IQP specification holds
+   only inside this window.
 
 If the synthesis filter bank takes a block from ``iq_out_data`` at edge T + 7
 and this block takes the matching loopback word from ``lb_in_data`` at edge
@@ -413,7 +419,8 @@ before the reset has ended.
 
 Lane k runs from 0 to 7 and tap t from 0 to ``TAPS`` - 1. Each lane has room
 for four taps, and the words of taps t >= ``TAPS`` are unmapped. Every address
-not in the table is unmapped.
+not in the table is unmapped. Bits that a register's table does not list
+read 0, and writes to them are ignored.
 
 .. list-table:: ``CTRL`` (0x000)
    :header-rows: 1
@@ -435,9 +442,6 @@ not in the table is unmapped.
    * - [15:8]
      - ``ITERATIONS``
      - Iterations in a run, 1 to 255. 0 runs until ``STOP``.
-   * - others
-     -
-     - Read 0, writes ignored.
 
 .. list-table:: ``OFFSET`` (0x004), ``STEP`` (0x008)
    :header-rows: 1
@@ -489,7 +493,9 @@ not in the table is unmapped.
      - ``CAPTURE_ERROR``
      - A capture was discarded and its run ended.
 
-An event sets its ``IRQ_STATUS`` bit whatever ``IRQ_ENABLE`` holds. Writing 1 to
+An event sets its ``IRQ_STATUS`` bit whatever ``IRQ_ENABLE`` holds, within
+five ``hclk`` cycles after the ``clk`` edge at which the core raises it (for
+``ITER_DONE``, the swap edge W). Writing 1 to
 an ``IRQ_STATUS`` bit clears it, and writing 0 leaves it. ``irq`` is a register
 that holds the OR of ``IRQ_STATUS & IRQ_ENABLE`` one ``hclk`` cycle earlier, so
 it rises and falls one cycle after the bits that drive it.
@@ -525,9 +531,6 @@ it rises and falls one cycle after the bits that drive it.
    * -
      - [15:8]
      - Imaginary part, 8-bit signed, LSB 2^-9
-   * -
-     - [31:16]
-     - Read 0
    * - ``SHADOW_TAP``
      - [15:0]
      - Real part, 15-bit signed with LSB 2^-16, sign-extended to 16 bits on read
@@ -548,9 +551,16 @@ except that a ``CTRL`` write always takes one, because its response depends on
 ``ahb_hwdata``. A ``CTRL`` write that carries a command (``TRIGGER``,
 ``SWAP``, or ``STOP`` while ``BUSY``) takes further wait states while the link
 between the domains is not up. A refused ``CTRL`` write gets its ERROR after
-the one wait state. A core-side access completes within 16 ``hclk`` periods
-while both domains are out of reset and the link between them is up. IDLE and
-BUSY transfers receive a zero-wait OKAY.
+the one wait state. A ``TRIGGER`` or ``SWAP`` waiting for the link gets ERROR
+if ``CORE_RESET`` reads 1 before the link comes up, and a ``STOP`` then
+completes with no effect. An ERROR decided in the address phase comes with no
+wait state before it. These are the wrong size or alignment, an unmapped
+address, a write to a read-only register, a write to ``OFFSET``, ``STEP`` or
+``SHADOW_TAP`` while ``BUSY``, and a core-side access while ``CORE_RESET``
+is 1. A core-side access completes within 16 ``hclk`` periods while both domains
+are out of reset and the link between them is up. A read of a fabric register
+returns the value that the register holds in the data phase. IDLE and BUSY
+transfers receive a zero-wait OKAY.
 
 .. list-table::
    :header-rows: 1
@@ -625,9 +635,9 @@ Iterations
    to ``ITERATIONS_DONE``. The next iteration starts in the clock after the
    swap. The last iteration, by count or after ``STOP``, also sets
    ``RUN_DONE``, in the same ``hclk`` cycle as its ``ITER_DONE`` or the next.
-   ``BUSY`` falls one ``hclk`` cycle after the run's last event is set, or
-   two when a synchronizer resolves late, so a ``TRIGGER`` whose data phase
-   follows the read that saw that event is accepted.
+   ``BUSY`` falls in the same ``hclk`` cycle as the run's last event is set,
+   or in the next, so a ``TRIGGER`` whose data phase follows the read that saw
+   that event is accepted.
 
 Stopping
    ``STOP`` ends the run after the swap of the current iteration. If the
@@ -664,13 +674,15 @@ Counted at the ports:
 ``sc_in_valid`` must be high at every edge from T0 to T0 + 767, and
 ``lb_in_valid`` at every edge from T0 + ``OFFSET`` to T0 + ``OFFSET`` + 767.
 Outside these windows either valid may drop without effect on the run. If
-either drops inside its window, the capture is discarded. There is then no
-update and no swap, the shadow and active taps keep their values,
-``CAPTURE_ERROR`` is set in ``STATUS`` and ``IRQ_STATUS``, and the run ends
-without ``RUN_DONE``.
+either drops inside its window, the capture is discarded at once, and
+``CAPTURE_ERROR`` is set in ``STATUS`` and ``IRQ_STATUS`` within six ``hclk``
+cycles after the edge that takes the low valid. There is no update and no
+swap, the shadow and active taps keep their values, and the run ends without
+``RUN_DONE``.
 
-The trigger crosses from ``hclk`` to ``clk`` in a few clocks, so S is not fixed
-at the ports. To know reference block 0 exactly, hold ``sc_in_valid`` low from
+The core accepts the trigger (edge S) within two ``clk`` cycles after the
+``TRIGGER`` write completes, so S is not fixed at the ports. To know reference
+block 0 exactly, hold ``sc_in_valid`` low from
 the ``TRIGGER`` write until ``CORE_STATUS.CORE_BUSY`` reads 1, and again from
 the end of each capture until ``ITER_DONE`` is seen. The first valid sample after
 each such gap is then reference block 0.
@@ -739,6 +751,9 @@ core in the order in which they were written.
      - Lost. No event is raised by a reset itself.
    * - Register write followed by a read of it in the next transfer
      - The read returns the written value (command bits read 0).
+   * - ``CTRL`` command, then a core-side access in a later transfer
+     - The access sees the command's effect. For example, an ``ACTIVE_TAP``
+       read after a ``SWAP`` returns the swapped tap.
 
 Resets
 ======
@@ -785,10 +800,11 @@ high.
    * - ``irq``
      - Unchanged
      - Low from the first edge of reset
-   * - ``STATUS.CORE_RESET``
-     - 1 a few ``hclk`` cycles after the core enters reset, 0 a few after it
-       leaves
-     - Reads the core's state on the first access after reset
+   * - ``STATUS.BUSY``, ``STATUS.CORE_RESET``
+     - ``CORE_RESET`` is 1 within four ``hclk`` cycles after the core enters
+       reset, and 0 within four after it leaves
+     - ``BUSY`` and ``CORE_RESET`` read the core's state from the first access
+       after reset
 
 After a core reset every tap is zero, so ``iq_out_data`` is exactly four times
 ``sc_in_data``. The first samples that the block takes from ``sc_in`` and
@@ -796,6 +812,7 @@ After a core reset every tap is zero, so ``iq_out_data`` is exactly four times
 samples ``rst_n`` high. The first core-side access after the core reset ends
 with ERROR while the fabric still reads ``CORE_RESET`` as 1 and completes
 normally after that. A ``TRIGGER`` is accepted once ``CORE_RESET`` reads 0.
+The link is up within 10 ``hclk`` periods after ``CORE_RESET`` reads 0.
 
 An access whose address phase lies in the first ``hclk`` cycle after
 ``hresetn`` rises completes normally on a fabric register, with the register's
