@@ -48,17 +48,34 @@ set locked {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
-        lappend locked $inst
+        lappend locked [$inst getName] [[$inst getMaster] getName]
     }
 }
 time_scan_ports
 repair_design
 repair_timing -setup -skip_pin_swap -repair_tns 100 -setup_margin $setup_margin
 repair_hold -hold_margin 10 -allow_setup_violations
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
+
+# Legalize the new and resized cells
+# A cell resized in place keeps its lock and can overlap its neighbour (a BUFx2 made BUFx3 in run 025), so every
+# locked cell whose master changed is unlocked first.
+set resized 0
+foreach {name master} $locked {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [[$inst getMaster] getName] ne $master} {
+        $inst setPlacementStatus PLACED
+        incr resized
+    }
 }
+puts "eco: $resized resized cells legalized with the new cells"
+detailed_placement
+foreach {name master} $locked {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+check_placement -verbose
 
 # Route again in detail
 # The detailed router cannot take a routed database with a few nets ripped up: with the 336 touched nets of 168
