@@ -19,6 +19,19 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 
+# Rename internal nets that carry a port's name
+# A repair that buffers an output port moves the port to the new net and leaves the old net, still named after
+# the port, inside the block. A netlist then drives the port from both nets (scan_out[1] in run 026).
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set net [$block findNet $name]
+    if {$net ne "NULL" && $net ne [$bterm getNet]} {
+        $net rename ${name}_inner
+        puts "final: internal net $name renamed ${name}_inner"
+    }
+}
+
 # Write the database
 # Both are written ahead of extraction, which drops the router's patches.
 write_db $build/final.odb
