@@ -686,7 +686,11 @@ the wires off the nets of each cell it swaps. Run 023, which wrote that
 database, failed sign-off with 15 open nets, all on the four swapped cells, and
 17,970 M2 minimum-area markers. The apply session reads the routed database as
 the ECO wrote it, changes only the masters, checks that every routed net keeps
-its wire and writes the database before it extracts it again.
+its wire and writes the database before it extracts it again. For the same
+reason the ECO passes ``route.odb`` on unchanged when its extraction already
+meets both margins. In the repair, the placed cells are locked so that only
+new cells and cells that the repair resized are legalized, and the placement
+is checked before the route.
 
 Resets and domain crossing
 ==========================

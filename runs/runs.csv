@@ -70,3 +70,11 @@ run,stage,taps,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,hold_buffers,cl
 024,eco,1,17.6,0.0,6.4,0,0,12759,85771,2299,1067,,"make signoff at 389da5b: every stage to the ECO as runs 022 and 023; ECO route 1559 s"
 024,eco_vt,1,31.4,0.0,6.2,0,,12759,85771,2299,1067,,"four LVT-to-SLVT swaps chosen in eco_vt.tcl and applied in eco_vt_apply.tcl to the routed database, 86,965 routed nets kept"
 024,final,1,31.4,0.0,6.7,0,0,12759,85771,2299,1067,54.5,"sign-off: SIGNOFF PASS; setup +31.4 ps SS (goal +20 met), hold +6.7 ps FF; clk insertion 302.3 ps and skew 55.2 ps at SS; IR 1.43%; power 54.5 mW"
+025,place,1,0.9,0.0,-6.4,,,12175,81262,,,,"make signoff at 8d60f6c: run settings copied at the trigger (17 more hclk flops, 174 in all); ideal clocks"
+025,global_route,1,1.9,0.0,5.5,0,,12771,85798,,,,"after the tree and repair on the global routes"
+025,route,1,12.4,0.0,-7.4,0,0,12778,85864,,,,"extracted after the detailed route; hold -7.4 ps at FF, so the ECO repairs"
+025,eco,1,29.8,0.0,7.9,0,0,12792,86006,,,,"ECO route 2462 s; one LVT-to-SLVT swap (fanout7452) then gave +32.4 ps"
+025,finish,1,32.4,0.0,7.9,,,12792,86006,,,,"stopped at check_placement: fanout6849 resized in place by the ECO while locked (BUFx2 SL to BUFx3 L) overlaps _089986_; no sign-off"
+026,eco,1,31.6,0.0,8.5,0,0,12792,86006,2394,1089,,"run 025 carried on from route.odb with b4d09a8: 21 resized cells legalized, ECO route 2034 s, no Vt swap"
+026,final,1,31.6,0.0,8.5,0,0,12792,86006,2394,1089,54.7,"signoff without --record: structure failed on scan_out[1] driven from two nets; after the rename (ef45379) 25 checks passed, size, equiv and synth gatesim not run, record failed; not a sign-off"
+027,route,1,1.9,0.0,10.0,0,0,12778,85864,,,,"make signoff at ef45379: every stage to the route stage as run 025; stopped with the session"

@@ -32,12 +32,24 @@ routed database and applies the swaps in a session of its own, which moves no ce
 (`flow/eco_vt.tcl`, `flow/eco_vt_apply.tcl`; doc/spec.rst, Hold repair). Run 023, at `1c047b8`, had written the
 database of the extracting session and failed sign-off on 15 open nets (runs/023).
 
+Release **1.2** is open and not signed off. At commit `ef45379` it copies `OFFSET`, `STEP` and the triggering
+`ITERATIONS` without reset at the `hclk` edge that sends the trigger, so that a fabric reset just after a `TRIGGER`
+no longer hands the core cleared settings, and the ECO passes `route.odb` on unchanged when nothing needs repair,
+instead of a database written after extraction. Laying the design out with these changes needed two flow fixes.
+The ECO now legalizes the cells that its repair resizes (run 025 stopped on an overlap), and the finish stage
+renames an internal net that still carries a port's name (run 026 failed `structure` on `scan_out[1]`). Run 026,
+which carried run 025's build on from its route stage with the same scripts, passed 25 checks of `signoff run` and
+the project's own checks on its final database (+31.6 ps of setup at SS, +8.5 ps of hold at FF, 86,006 cells,
+54.7 mW). That is not a sign-off. `make signoff` at `ef45379` (run 027) reproduced the stages up to routing and was
+stopped with the session, so the table of targets below still gives release 1.1 (run 024).
+
 Release **1.0**, commit `b0a2161`, is signed off: `signoff run --release` on the final database of run 017 gave
 SIGNOFF PASS, and a later `make signoff` from a clean checkout of that commit reproduced it. Each release builds
 from its own commit.
 
 Open:
 
+- Release 1.2 needs a `make signoff` from a clean checkout of `ef45379` or later (runs/025, runs/026).
 - Placed cells are 81,172 against the first plan of 51,000 (`placed_cells` in signoff/pending). The plan is now
   about 82,000, because the 40-bit correlators of the adaptation engine take about 51,000 cells on their own.
 - The ECO cannot route incrementally in detail. It keeps the global routes but destroys every signal wire and
@@ -62,6 +74,8 @@ Open:
 | 1.1 build | `4b737d1` | 022 | +17.6 ps | +6.7 ps | 85,771 | 2,299 | 1,067 and 594 | 302.3 and 55.2 ps | 54.5 mW |
 | 1.1 build (failed sign-off) | `1c047b8` | 023 | - | - | 85,771 | 2,299 | 1,067 and 594 | - | - |
 | **1.1** | `389da5b` | 024 | +31.4 ps | +6.7 ps | 85,771 | 2,299 | 1,067 and 594 | 302.3 and 55.2 ps | 54.5 mW |
+| 1.2 build (stopped at finish) | `8d60f6c` | 025 | - | - | 86,006 | - | - | - | - |
+| 1.2 build (no sign-off) | `ef45379` | 026 | +31.6 ps | +8.5 ps | 86,006 | 2,394 | 1,089 and 628 | skew 53.4 ps | 54.7 mW |
 
 Each build comes from its own commit with `make signoff` on a clean checkout, the installed tools and the ASAP7
 platform. At `d5ae43c` the target stops at the scan flush, whose gate models came with commit `0daa765`. Release
@@ -114,12 +128,14 @@ them. The bench figures do not depend on the layout and equal those of 1.0.
 
 ## RTL freeze
 
-The RTL was frozen at the content of commit `d524da6` and changed three times since. Twice for a sign-off finding:
+The RTL was frozen at the content of commit `d524da6` and changed four times since. Twice for a sign-off finding:
 the channelizer runs on `clk` with a register enable, so that no clock gate sits behind another (the tree reports
 of runs 009 and 014), and the band level check compares each gain part with a registered limit (the setup report
 of run 014). Once for power: each SRAM wrapper clocks its macro through a clock gate enabled with the macro's
-`ce_in` (the power report of run 020; commit `2f674a0`). The RTL now stands at the content of commit `2f674a0`,
-with `TAPS` = 1. The bench, coverage, mutants and equivalence ran again after each change (runs 016, 017 and 021).
+`ce_in` (the power report of run 020; commit `2f674a0`). Once for a crossing fault: the run settings are copied
+without reset at the trigger (17 flops, commit `8d60f6c`). The RTL now stands at the content of commit `8d60f6c`,
+with `TAPS` = 1. The bench, coverage, mutants and equivalence ran again after each change (runs 016, 017, 021 and
+026).
 
 | Figure | Value | Run |
 |---|---|---|
