@@ -2,9 +2,9 @@
 ABOMEY-IQP design review
 ========================
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan. They worked concrete cases through it and reported
-only faults they could show, each with its failing case. DR-1 to DR-8 came
+The plan was reviewed before design work from the requirements and the plan
+alone. Concrete cases were worked through it, and only faults that a case could
+show were kept, each with its failing case. DR-1 to DR-8 came
 from that review. DR-9 to DR-13 came from the same kind of review of the plan
 as changed by those fixes. Every fix below is in the ABOMEY-IQP specification
 and the ABOMEY-IQP interface, and the last column names the testbench run or
@@ -305,10 +305,10 @@ Release 1.1 review
 ------------------
 
 The clock and gating plan of release 1.1 (the specification's Clock tree and
-Hold repair sections and the clock gate paragraph) went to one reviewer who
-had only the requirements and those sections, before the first full run. The
-reviewer worked the cases by hand from the plan's table and the ASAP7
-Liberty, and ran no timing analysis.
+Hold repair sections and the clock gate paragraph) was reviewed from the
+requirements and those sections alone, before the first full run. The cases
+were worked by hand from the plan's table and the ASAP7 Liberty, and no timing
+analysis was run.
 
 .. list-table::
    :header-rows: 1
@@ -371,10 +371,10 @@ SRAM clock gate review
 ----------------------
 
 The SRAM clock gates of release 1.1 (the SRAM wrapper and the changed
-paragraphs of the Clocks and modes, Clock tree and SRAM band sections) went to
-one further reviewer who had only the requirements, those paragraphs and the
-Liberty views, before the first full run with them. The reviewer worked the
-cases by hand from the Liberty tables and ran no timing analysis. Functional
+paragraphs of the Clocks and modes, Clock tree and SRAM band sections) were
+reviewed from the requirements, those paragraphs and the Liberty views alone,
+before the first full run with them. The cases were worked by hand from the
+Liberty tables, and no timing analysis was run. Functional
 behaviour, the gate's enable timing, glitches, scan and the power saving
 (13.6 mW of 16.1 mW) were found without fault.
 

@@ -125,7 +125,7 @@ v7     gates copied without subtrees and counted as insertion delay        321.0
 a leaf buffer, so its registers ended one gate delay after the ungated ones. Moving late gates up the tree (v5 to
 real2) left 125 to 162 ps of spread: a gate moved onto an upper net loads it after it was measured, and the
 latest registers, the gated SRAM read registers at the south edge, stayed 75 to 80 ps late. Moving late gates to
-other taps (v6) did not converge and was stopped. The reviewer of the changed plan pointed at the same fault (CR-1
+other taps (v6) did not converge and was stopped. The review of the changed plan found the same fault (CR-1
 in the design review). v7 went back to the builder's own handling of the gates, which counts each gate's delay
 into its sink and builds the gates a tree of their own, and kept the copies without subtrees: no delay buffer was
 inserted, and the spread fell to 48 ps. The clock pin buffer took 50 ps off the insertion in every trial, since

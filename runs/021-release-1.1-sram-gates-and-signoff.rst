@@ -27,7 +27,7 @@ coverage and mutants passed on the RTL (mutants 2 of 2 items, 18 set aside by ru
 ``gatesim`` passed on the synthesized netlist before the full build. The enable paths had about 600 ps of setup
 slack at SS in run 020. The tree stage takes each of these gates off the tree, sizes it to ICGx8DC beside the SRAM
 clock pin and hangs it on a tap aimed through the buffer and the gate (``SRAM_GATE_DELAY`` = 35 ps, from SR-2 of
-the design review). The plan went to one further reviewer before this run (SR-1 and SR-2 in doc/design_review.rst).
+the design review). The plan was reviewed once more before this run (SR-1 and SR-2 in doc/design_review.rst).
 
 Run 020's sign-off setup of +21.1 ps rested on the estimates' pessimism alone, since every stage repairs setup to
 0 ps. The ECO now repairs setup on extracted wires to a 25 ps margin. On run 020's routed database that took two
