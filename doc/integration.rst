@@ -12,8 +12,8 @@ are given in the ABOMEY-IQP interface.
 
 The outline, pin, supply and timing figures below were read from the final
 database of run 017 and from the views written from it, except the clock,
-port timing, power and IR drop figures, which are those of run 024 (release
-1.1, commit ``389da5b``), read from its ``make views-readback`` and its
+port timing, power and IR drop figures, which are those of run 028 (release
+1.2, commit ``9541c4b``), read from its ``make views-readback`` and its
 sign-off. The outline, pins and grid are the same in both. Both databases were
 built from a clean checkout, ECO included.
 How each figure was obtained is given with it.
@@ -205,26 +205,26 @@ are counted from the mean of these arrivals.
      - Register arrival in the block's timing (ps)
    * - ``clk``
      - SS
-     - 238.1 to 318.7
-     - mean 302.3, from 271.6 to 326.8 over 11,815 registers
+     - 258.3 to 332.9
+     - mean 316.0, from 288.4 to 341.9 over 11,815 registers
    * - ``clk``
      - FF
-     - 148.8 to 203.2
-     - mean 188.7, from 170.6 to 206.4
+     - 164.9 to 210.5
+     - mean 199.1, from 181.7 to 213.8
    * - ``hclk``
      - SS
-     - 95.1 to 118.2
-     - mean 120.5, from 111.1 to 128.8 over 157 registers
+     - 97.0 to 117.3
+     - mean 121.0, from 112.9 to 128.0 over 174 registers
    * - ``hclk``
      - FF
-     - 58.9 to 71.3
-     - mean 71.6, from 66.5 to 76.2
+     - 58.8 to 70.9
+     - mean 71.8, from 66.8 to 75.8
 
 The six SRAMs are clocked through gates of their own, which are hung on taps
-ahead of the register tree. The SRAM clock pins see ``clk`` from 256.3 to
-262.8 ps at SS and from 157.9 to 165.5 ps at FF. These two ranges are
+ahead of the register tree. The SRAM clock pins see ``clk`` from 276.6 to
+280.7 ps at SS and from 174.1 to 178.5 ps at FF. These two ranges are
 estimates, because the SRAM has a typical view only. The figures of this table
-come from ``make views-readback`` on run 024.
+come from ``make views-readback`` on run 028.
 
 Resets
 ======
@@ -310,11 +310,11 @@ hold) but not its 5% derates, which the tool sets aside while it builds the
 model. Note that the derates and uncertainty of your chip timing apply to the
 model's arcs on top of the block's own uncertainty. Because the model leaves
 out the derates and the drivers, a Liberty figure cannot be subtracted exactly
-from a budget to give the in-block slack. For example, ``sc_in_data[45]`` has a
-setup figure of -82.7 ps at SS, so its data may reach the pin up to 1,082 ps
+from a budget to give the in-block slack. For example, ``sc_in_data[41]`` has a
+setup figure of -90.3 ps at SS, so its data may reach the pin up to 1,090 ps
 after the clock edge at ``clk``. The block's own check puts the mapper's data
 400 ps after the clock of the reference register, which arrives near the mean
-of 302.3 ps, and leaves at least 311.5 ps on the subcarrier inputs.
+of 316.0 ps, and leaves at least 304.3 ps on the subcarrier inputs.
 
 .. list-table::
    :header-rows: 1
@@ -328,63 +328,63 @@ of 302.3 ps, and leaves at least 311.5 ps on the subcarrier inputs.
      - Hold slack at FF (ps)
    * - ``sc_in_*``
      - 400 and 0 in
-     - setup -82.7, hold 199.1
-     - setup -78.3, hold 134.4
-     - 311.5
-     - 16.8
+     - setup -90.3, hold 177.5
+     - setup -84.3, hold 123.5
+     - 304.3
+     - 35.7
    * - ``lb_in_*``
      - 500 and 0 in
-     - setup -62.7, hold 214.9
-     - setup -69.1, hold 146.7
-     - 187.8
-     - 6.7
+     - setup -76.4, hold 215.7
+     - setup -80.0, hold 148.7
+     - 186.9
+     - 14.4
    * - ``pt_in_*``
      - 550 and 0 in
-     - setup -76.5, hold 203.5
-     - setup -76.9, hold 143.1
-     - 153.2
-     - 11.5
+     - setup -86.8, hold 211.0
+     - setup -81.7, hold 147.4
+     - 149.9
+     - 15.0
    * - AHB-Lite inputs, ``hresetn``
      - 1,250 and 0 in
-     - setup 372.1, hold 44.5
-     - setup 194.8, hold 36.6
-     - 647.9
-     - 11.0
+     - setup 424.9, hold 45.3
+     - setup 226.5, hold 36.4
+     - 594.3
+     - 11.8
    * - ``rst_n``
      - 1,000 max delay
-     - setup -221.4
-     - setup -145.3
-     - 950.9
+     - setup -233.4
+     - setup -154.5
+     - 947.3
      - no check
    * - ``scan_in``
      - 1,000 max delay
-     - setup 0.5
-     - setup -7.8
-     - 732.3
+     - setup 4.9
+     - setup -4.8
+     - 750.6
      - no check
    * - ``iq_out_*``
      - 450 and 0 out
-     - 425.5 rise, 422.7 fall
-     - 249.9 rise, 250.0 fall
-     - 392.3
-     - 29.9
+     - 444.4 rise, 441.5 fall
+     - 262.1 rise, 261.2 fall
+     - 387.7
+     - 28.2
    * - ``pt_out_*``
      - 550 and 0 out
-     - 496.4 rise, 489.2 fall
-     - 283.4 rise, 284.6 fall
-     - 218.9
-     - 30.6
+     - 496.6 rise, 482.5 fall
+     - 286.2 rise, 287.5 fall
+     - 233.6
+     - 29.9
    * - AHB-Lite outputs, ``irq``
      - 1,250 and 0 out
-     - 443.5 rise, 476.1 fall
-     - 252.0 rise, 260.7 fall
-     - 802.6
-     - 50.9
+     - 455.2 rise, 473.2 fall
+     - 247.6 rise, 259.3 fall
+     - 804.2
+     - 50.8
    * - ``scan_out``
      - 1,000 max delay
-     - 541.1 rise, 527.9 fall
-     - 314.9 rise, 320.4 fall
-     - 751.0
+     - 539.0 rise, 536.6 fall
+     - 324.7 rise, 328.6 fall
+     - 777.1
      - no check
 
 The AHB-Lite rows are timed on ``hclk`` and the others on ``clk``. In the
@@ -400,7 +400,7 @@ and fall, read by ``make views-readback`` (see the ABOMEY-IQP own checks,
 section Hand-off view readback). The slacks come from the same target, which
 reads ``build/flow/final.odb`` with the extracted parasitics of the views into
 one OpenROAD session per corner and the functional constraints after
-``set ::clock_tree_built 1``. Both are from the final database of run 024. The
+``set ::clock_tree_built 1``. Both are from the final database of run 028. The
 target also prints the setup slack at FF and the hold slack at SS. No port
 path of the table passes through an SRAM, so none of these figures rests on
 the SRAM's typical-only model.
@@ -408,16 +408,16 @@ the SRAM's typical-only model.
 Hold at the chip level
 ----------------------
 
-The block's own timing keeps at least 6.7 ps of hold slack at FF on every
-path from or to a port (the loopback inputs, the smallest; run 024). A flat check on ASAP7 reads
+The block's own timing keeps at least 11.8 ps of hold slack at FF on every
+path from or to a port (the AHB-Lite inputs, the smallest; run 028). A flat check on ASAP7 reads
 hold 4 to 6 ps worse inside a block than in the block timed alone. You must
 therefore keep a hold margin of at least 6 ps on every path into and out of
 the block when you time the chip, and you must allow for paths inside the
 block to read 4 to 6 ps worse than the block's own figures when you time the
 chip flat.
 
-Inside the block, the worst hold slack at FF is 6.7 ps in the final database
-of run 024 in sign-off, and no endpoint has less than 6 ps, so a
+Inside the block, the worst hold slack at FF is 8.5 ps in the final database
+of run 028 in sign-off, and no endpoint has less than 6 ps, so a
 flat check that reads hold up to 6 ps worse still finds none below zero.
 
 The functional constraints skip hold from ``scan_in`` (Scan ports in the
@@ -486,12 +486,12 @@ Signals inside use M1 to M7. The block's grid uses the M1 and M2 rails, the M9
 straps and, over the SRAMs only, M8 straps. Route chip signals around the
 block, since the LEF obstructs every layer over it.
 
-The block draws 54.5 mW on the workload of the bench at TT (run 024). The
+The block draws 54.7 mW on the workload of the bench at TT (run 028). The
 sign-off power report gives 27.3 mW of it to the six SRAMs, of which 24 mW are
 the 4 mW per SRAM that the specification assumes. Its own static IR drop is
-10.0 mV, 1.43% of the 0.7 V supply, measured from ideal sources on its twelve
+10.8 mV, 1.54% of the 0.7 V supply, measured from ideal sources on its twelve
 VDD and twelve VSS M9 straps. The drops of the block and of the chip grid add,
-so the chip grid may drop at most the remaining 1.57% (11.0 mV) from the
+so the chip grid may drop at most the remaining 1.46% (10.2 mV) from the
 supply to the block's M9 pins. These figures are estimates, because the
 SRAM's power comes from its typical-only model and the activity from a simulation without cell delays.
 

@@ -78,3 +78,8 @@ run,stage,taps,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,hold_buffers,cl
 026,eco,1,31.6,0.0,8.5,0,0,12792,86006,2394,1089,,"run 025 carried on from route.odb with b4d09a8: 21 resized cells legalized, ECO route 2034 s, no Vt swap"
 026,final,1,31.6,0.0,8.5,0,0,12792,86006,2394,1089,54.7,"signoff without --record: structure failed on scan_out[1] driven from two nets; after the rename (ef45379) 25 checks passed, size, equiv and synth gatesim not run, record failed; not a sign-off"
 027,route,1,1.9,0.0,10.0,0,0,12778,85864,,,,"make signoff at ef45379: every stage to the route stage as run 025; stopped with the session"
+028,place,1,0.9,0.0,-6.4,,,12175,81262,,,,"make signoff at 9541c4b: every stage to the route stage as runs 025 and 027; ideal clocks"
+028,global_route,1,1.9,0.0,5.5,0,,12771,85798,,,,"after the tree and repair on the global routes"
+028,route,1,12.4,0.0,-7.4,0,0,12778,85864,,,,"extracted after the detailed route; hold -7.4 ps at FF, so the ECO repairs"
+028,eco,1,31.6,0.0,8.5,0,0,12792,86006,2394,1089,,"ECO as run 026: 21 resized cells legalized, route 1164 s, no Vt swap, shift session had nothing to repair"
+028,final,1,31.6,0.0,8.5,0,0,12792,86006,2394,1089,54.7,"sign-off: SIGNOFF PASS (record and release); hold +8.5 ps FF; clk insertion 316.0 ps and skew 53.4 ps at SS; IR 1.54%; power 54.7 mW"

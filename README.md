@@ -10,38 +10,37 @@ It is hardened as one flat ASAP7 block, `abomey_iqp`, at 1.0 GHz, with `TAPS` = 
 
 <img src="doc/images/abomey_iqp_layout.png" alt="Placed cells by unit" width="260">
 
-The picture shows the placed cells of the final database of run 024, coloured by top-level unit, with the six SRAMs
+The picture shows the placed cells of the final database of run 028, coloured by top-level unit, with the six SRAMs
 (R reference, L loopback) along the south edge, the pin groups on each edge and the planned bands as dashed lines.
 It was drawn by `scripts/layout_cells.py` and `scripts/layout_picture.py` (`make picture`).
 
 ## Status
 
-Release **1.1** is closed at commit `389da5b` by run 024: `make signoff` run end to end on a clean checkout of
+Release **1.2** is closed at commit `9541c4b` by run 028: `make signoff` run end to end on a clean checkout of
 that commit, beside the specification's lock. Its whole `signoff run --record` gave SIGNOFF PASS, with 28 checks
 passed (`lock` among them) and six not applicable (frozen, antenna, rebuilt, levels, faults, record), the project's
-own checks passed (scan flush, four-state check, floorplan check, view readback, census), and the `signoff run --release`
-that follows gave SIGNOFF PASS with 29 checks passed, `record` among them. The whole target took 147 minutes.
-Two further DRC draws on its GDS (`--seed 2` and `--seed 3`) were clean as well. runs/024-release-1.1-signoff.rst
-records the run.
+own checks passed (scan flush, four-state check, floorplan check, view readback, census), and the `signoff run
+--release` that follows gave SIGNOFF PASS with 29 checks passed, `record` among them. The whole target took 116
+minutes. Two further DRC draws on its GDS (`--seed 2` and `--seed 3`) were clean as well.
+runs/028-release-1.2-signoff.rst records the run.
 
-Run 024 meets every goal of 1.1. Against 1.0 (run 017) it has 85,771 routed cells instead of 93,801, 2,299 hold
-buffers instead of 8,959, a `clk` tree of 302.3 ps insertion and 55.2 ps skew at SS instead of 382.8 and 88.9 ps,
-and 54.5 mW on the workload instead of 69.9 mW. Setup at SS is +31.4 ps: after the ECO's full detailed route
-(+17.6 ps, as in run 022), a threshold-voltage ECO swaps four cells from LVT to SLVT on the extraction of the
-routed database and applies the swaps in a session of its own, which moves no cell and no wire
-(`flow/eco_vt.tcl`, `flow/eco_vt_apply.tcl`; doc/spec.rst, Hold repair). Run 023, at `1c047b8`, had written the
-database of the extracting session and failed sign-off on 15 open nets (runs/023).
+Release 1.2 mends two faults of 1.1 and keeps every target of 1.1. The run settings (`OFFSET`, `STEP` and the
+triggering `ITERATIONS`) are copied without reset at the `hclk` edge that sends the trigger, so that a fabric reset
+just after a `TRIGGER` no longer hands the core cleared settings (17 flops; the testbench's `fabric_reset` run has
+four rounds that failed before the change). The ECO passes `route.odb` on unchanged when nothing needs repair,
+instead of writing the database of its extracted session: on a clean routed database the old branch's output
+failed sign-off's `routing` check and the new branch's output passed it (runs/026). Laying the design out needed two further flow fixes: the ECO legalizes
+the cells that its repair resizes (run 025 stopped on an overlap), and the finish stage renames an internal net
+that still carries a port's name (run 026 failed `structure` on `scan_out[1]`). Against 1.1 (run 024), run 028
+has +31.6 ps of setup at SS instead of +31.4, +8.5 ps of hold at FF instead of +6.7, 86,006 routed cells instead of
+85,771, 2,394 hold buffers instead of 2,299, a `clk` tree of 316.0 ps insertion and 53.4 ps skew at SS instead of
+302.3 and 55.2 ps, and 54.7 mW on the workload instead of 54.5 mW. The insertion is 4 ps inside the 1.1 goal of
+320 ps; why it rose was not traced (runs/028). The ECO's repair met the margin, so the threshold-voltage ECO
+swapped no cell.
 
-Release **1.2** is open and not signed off. At commit `ef45379` it copies `OFFSET`, `STEP` and the triggering
-`ITERATIONS` without reset at the `hclk` edge that sends the trigger, so that a fabric reset just after a `TRIGGER`
-no longer hands the core cleared settings, and the ECO passes `route.odb` on unchanged when nothing needs repair,
-instead of a database written after extraction. Laying the design out with these changes needed two flow fixes.
-The ECO now legalizes the cells that its repair resizes (run 025 stopped on an overlap), and the finish stage
-renames an internal net that still carries a port's name (run 026 failed `structure` on `scan_out[1]`). Run 026,
-which carried run 025's build on from its route stage with the same scripts, passed 25 checks of `signoff run` and
-the project's own checks on its final database (+31.6 ps of setup at SS, +8.5 ps of hold at FF, 86,006 cells,
-54.7 mW). That is not a sign-off. `make signoff` at `ef45379` (run 027) reproduced the stages up to routing and was
-stopped with the session, so the table of targets below still gives release 1.1 (run 024).
+Release **1.1**, commit `389da5b`, is signed off by run 024 (`make signoff` on a clean checkout; runs/024). Its
+threshold-voltage ECO swapped four cells from LVT to SLVT on the extraction of the routed database and applied the
+swaps in a session of its own (`flow/eco_vt.tcl`, `flow/eco_vt_apply.tcl`; doc/spec.rst, Hold repair).
 
 Release **1.0**, commit `b0a2161`, is signed off: `signoff run --release` on the final database of run 017 gave
 SIGNOFF PASS, and a later `make signoff` from a clean checkout of that commit reproduced it. Each release builds
@@ -49,16 +48,15 @@ from its own commit.
 
 Open:
 
-- Release 1.2 needs a `make signoff` from a clean checkout of `ef45379` or later (runs/025, runs/026).
-- Placed cells are 81,172 against the first plan of 51,000 (`placed_cells` in signoff/pending). The plan is now
+- Placed cells are 81,262 against the first plan of 51,000 (`placed_cells` in signoff/pending). The plan is now
   about 82,000, because the 40-bit correlators of the adaptation engine take about 51,000 cells on their own.
 - The ECO cannot route incrementally in detail. It keeps the global routes but destroys every signal wire and
-  routes the whole design in detail (1,559 s in run 024). That route moved the worst setup slack after the ECO's
-  repair by +0.8, -5.8 and -13.8 ps in runs 020 to 022; the threshold-voltage ECO after it restores the margin. A
+  routes the whole design in detail (1,164 s in run 028; 1,559 s in run 024, on another machine). That route
+  moved the worst setup slack after the ECO's repair by +0.8, -5.8 and -13.8 ps in runs 020 to 022; the threshold-voltage ECO after it restores the margin. A
   trial on run 022 that kept the untouched wires reached 1.36 million markers at 60% of the router's first pass
   and was stopped (runs/022).
-- The worst setup paths were not changed in the RTL. They still run from `u_adapt.u_update.round_re[0]` through
-  its fanout to the shadow taps, now at +31.4 ps.
+- The worst setup paths were not changed in the RTL. They still run from `u_adapt.u_update.round_re[0]` and
+  `round_im[0]` through their fanout to the shadow taps, now at +31.6 ps.
 - The pass-through registers still run ungated on `pt_in_valid`, although the interface allows it.
 - The global-route estimate was not corrected: no per-layer value narrows the error on the clock leaf nets, which
   sets the hold gap on short links (runs/019). The margins are derived from the measured error instead.
@@ -76,6 +74,7 @@ Open:
 | **1.1** | `389da5b` | 024 | +31.4 ps | +6.7 ps | 85,771 | 2,299 | 1,067 and 594 | 302.3 and 55.2 ps | 54.5 mW |
 | 1.2 build (stopped at finish) | `8d60f6c` | 025 | - | - | 86,006 | - | - | - | - |
 | 1.2 build (no sign-off) | `ef45379` | 026 | +31.6 ps | +8.5 ps | 86,006 | 2,394 | 1,089 and 628 | skew 53.4 ps | 54.7 mW |
+| **1.2** | `9541c4b` | 028 | +31.6 ps | +8.5 ps | 86,006 | 2,394 | 1,089 and 628 | 316.0 and 53.4 ps | 54.7 mW |
 
 Each build comes from its own commit with `make signoff` on a clean checkout, the installed tools and the ASAP7
 platform. At `d5ae43c` the target stops at the scan flush, whose gate models came with commit `0daa765`. Release
@@ -85,43 +84,44 @@ spread, the gates are balanced by the tree builder as sinks with their own delay
 the trunk, hold is repaired with delay cells at margins derived from the measured estimate error, the scan-link
 pads are gone, each SRAM is clocked only in the cycles that access it, and a threshold-voltage ECO after the last
 route restores the setup margin (doc/spec.rst, Clock tree and Hold repair; runs/019 to runs/024). Run 023 failed
-sign-off on 15 open nets and has no sign-off figures (runs/023).
+sign-off on 15 open nets and has no sign-off figures (runs/023). Run 026 carried run 025's build on from its
+route stage with the ECO fix and is not a sign-off (runs/026).
 
 | Target | Specification or goal | Measured | Run | State |
 |---|---|---|---|---|
-| Hold buffers, scan-link buffers included (1.1 goal) | at most 4,500 | 2,299 (8,959 in 1.0) | `make census`, run 024 | met |
-| Routed cells, no fill or taps (1.1 goal) | at most 89,000 | 85,771 (93,801 in 1.0) | `make census`, signoff `size`, run 024 | met |
-| `clk` insertion at SS (1.1 goal) | at most 320 ps | 302.3 ps (382.8 in 1.0) | signoff `clocks`, run 024 | met |
-| `clk` skew at SS (1.1 goal) | at most 60 ps | 55.2 ps (60.8 in run 021, 88.9 in 1.0) | signoff `clocks`, run 024 | met |
-| Power on the workload (1.1 goal) | at most 66.4 mW | 54.5 mW (68.2 in run 020, 69.9 in 1.0) | signoff `power`, run 024 | met |
-| Setup WNS at SS (1.1 goal) | +20 ps or better | +31.4 ps (+17.6 in run 022, +19.3 in run 021, +21.1 in run 020) | signoff `slack`, run 024 | met |
-| Throughput | 8 samples per clock | 8.000 | signoff `bench`, run 024 | met |
-| Latency, every stream | at most 7 clocks, constant | 7 | signoff `bench`, run 024 | met |
-| Iteration, trigger to swap at OFFSET 63 | at most 1,700 clocks | 1,339 | signoff `bench`, run 024 | met |
-| Taps settled against the model, RTL | within 40,000 clocks | 17,323 | signoff `bench`, run 024 | met |
-| Bench runs on RTL, synthesized and final netlists | all pass | all pass | signoff `bench`, `gatesim`, run 024 | met |
-| Mutants, coverage | as the limits | pass | signoff `mutants`, `coverage`, run 024 | met |
-| Equivalence, crossings, structure | proved, listed | pass | signoff `equiv`, `rtl`, `crossings`, `structure`, run 024 | met |
-| Setup, every mode and corner | 0 ps | +31.4 ps at SS in func | signoff `slack`, run 024 | met |
-| Hold, every mode and corner | 0 ps | +6.7 ps at FF in func and in shift | signoff `slack`, run 024 | met |
-| Port registers within 5% of the period of the mean arrival | 50 ps | 22.0 ps | signoff `clocks`, run 024 | met |
-| Clock-pin slew at TT | at most 60 ps | 37.1 ps | signoff `clocks`, run 024 | met |
-| Router violations, opens, shorts | none | none | signoff `routing`, run 024 | met |
-| DRC | clean | clean in the sign-off draw and in two further draws (`--seed 2`, `--seed 3`) | signoff `drc`, run 024 | met |
-| LVS | every pin on its net | pass | signoff `lvs`, run 024 | met |
-| Static IR drop | within 3% per rail | 1.43% at 54.5 mW on the workload (estimate, SRAM power from its model) | signoff `ir`, `power`, run 024 | met |
-| Die area | at most 37,315.2 um2 | 37,315 um2 | signoff `goals`, run 024 | met |
-| Placed cells | about 51,000 (first plan) | 81,172 before the tree, 85,771 routed | flow run 024 | missed |
-| Routed cells | at most 102,000 | 85,771 | signoff `size`, run 024 | met |
-| Pre-filter flop fanout after routing | at most 24 loads | 11 | `make check-final`, run 024 | met |
-| SLVT share | at most 32% of cells | 0.1% | `make check-final`, run 024 | met |
-| Outline and utilization | 1.6:1, 54% at floorplan | 1.6001, 53.95%; 59.8% routed | `make check-final`, signoff `goals`, run 024 | met |
-| Scan flush through 16 chains, every flop at its place | every chain and flop | 16 chains pass | `make scan-flush`, run 024 | met |
-| No control output unknown after reset, RTL and synthesized netlist | every output known | pass | `make reset-xcheck`, run 024 | met |
-| Hand-off views read back | LEF, Liberty at SS and FF, port timing | pass | `make views-readback`, run 024 | met |
-| Taps settled against the model, routed netlist | within 40,000 clocks | 15,991 to 21,319 over four starts | signoff `gatesim`, run 024 | met |
+| Hold buffers, scan-link buffers included (1.1 goal) | at most 4,500 | 2,394 (2,299 in 1.1, 8,959 in 1.0) | `make census`, run 028 | met |
+| Routed cells, no fill or taps (1.1 goal) | at most 89,000 | 86,006 (85,771 in 1.1, 93,801 in 1.0) | `make census`, signoff `size`, run 028 | met |
+| `clk` insertion at SS (1.1 goal) | at most 320 ps | 316.0 ps (302.3 in 1.1, 382.8 in 1.0) | signoff `clocks`, run 028 | met |
+| `clk` skew at SS (1.1 goal) | at most 60 ps | 53.4 ps (55.2 in 1.1, 88.9 in 1.0) | signoff `clocks`, run 028 | met |
+| Power on the workload (1.1 goal) | at most 66.4 mW | 54.7 mW (54.5 in 1.1, 69.9 in 1.0) | signoff `power`, run 028 | met |
+| Setup WNS at SS (1.1 goal) | +20 ps or better | +31.6 ps (+31.4 in 1.1, +27.3 in 1.0) | signoff `slack`, run 028 | met |
+| Throughput | 8 samples per clock | 8.000 | signoff `bench`, run 028 | met |
+| Latency, every stream | at most 7 clocks, constant | 7 | signoff `bench`, run 028 | met |
+| Iteration, trigger to swap at OFFSET 63 | at most 1,700 clocks | 1,339 | signoff `bench`, run 028 | met |
+| Taps settled against the model, RTL | within 40,000 clocks | 17,323 | signoff `bench`, run 028 | met |
+| Bench runs on RTL, synthesized and final netlists | all pass | all pass | signoff `bench`, `gatesim`, run 028 | met |
+| Mutants, coverage | as the limits | pass | signoff `mutants`, `coverage`, run 028 | met |
+| Equivalence, crossings, structure | proved, listed | pass | signoff `equiv`, `rtl`, `crossings`, `structure`, run 028 | met |
+| Setup, every mode and corner | 0 ps | +31.6 ps at SS in func | signoff `slack`, run 028 | met |
+| Hold, every mode and corner | 0 ps | +8.5 ps at FF in func and in shift | signoff `slack`, run 028 | met |
+| Port registers within 5% of the period of the mean arrival | 50 ps | 23.6 ps | signoff `clocks`, run 028 | met |
+| Clock-pin slew at TT | at most 60 ps | 36.1 ps | signoff `clocks`, run 028 | met |
+| Router violations, opens, shorts | none | none | signoff `routing`, run 028 | met |
+| DRC | clean | clean in the sign-off draw and in two further draws (`--seed 2`, `--seed 3`) | signoff `drc`, run 028 | met |
+| LVS | every pin on its net | pass | signoff `lvs`, run 028 | met |
+| Static IR drop | within 3% per rail | 1.54% at 54.7 mW on the workload (estimate, SRAM power from its model) | signoff `ir`, `power`, run 028 | met |
+| Die area | at most 37,315.2 um2 | 37,315 um2 | signoff `goals`, run 028 | met |
+| Placed cells | about 51,000 (first plan) | 81,262 before the tree, 86,006 routed | flow run 028 | missed |
+| Routed cells | at most 102,000 | 86,006 | signoff `size`, run 028 | met |
+| Pre-filter flop fanout after routing | at most 24 loads | 11 | `make check-final`, run 028 | met |
+| SLVT share | at most 32% of cells | 0.1% | `make check-final`, run 028 | met |
+| Outline and utilization | 1.6:1, 54% at floorplan | 1.6001, 53.97%; 59.9% routed | `make check-final`, signoff `goals`, run 028 | met |
+| Scan flush through 16 chains, every flop at its place | every chain and flop | 16 chains pass | `make scan-flush`, run 028 | met |
+| No control output unknown after reset, RTL and synthesized netlist | every output known | pass | `make reset-xcheck`, run 028 | met |
+| Hand-off views read back | LEF, Liberty at SS and FF, port timing | pass | `make views-readback`, run 028 | met |
+| Taps settled against the model, routed netlist | within 40,000 clocks | 15,991 to 21,319 over four starts | signoff `gatesim`, run 028 | met |
 
-The figures come from run 024, `make signoff` on a clean checkout of commit `389da5b`: the sign-off figures from
+The figures come from run 028, `make signoff` on a clean checkout of commit `9541c4b`: the sign-off figures from
 its whole `signoff run --record`, and the others from the project's own checks on the same final database. The
 `clk` insertion and skew are the mean and the spread of the register arrivals at SS, as the `clocks` check reports
 them. The bench figures do not depend on the layout and equal those of 1.0.
@@ -135,7 +135,7 @@ of run 014). Once for power: each SRAM wrapper clocks its macro through a clock 
 `ce_in` (the power report of run 020; commit `2f674a0`). Once for a crossing fault: the run settings are copied
 without reset at the trigger (17 flops, commit `8d60f6c`). The RTL now stands at the content of commit `8d60f6c`,
 with `TAPS` = 1. The bench, coverage, mutants and equivalence ran again after each change (runs 016, 017, 021 and
-026).
+028).
 
 | Figure | Value | Run |
 |---|---|---|
