@@ -148,7 +148,9 @@ samples are needed. Then compare LOW_SIGNAL, every shadow tap and every active t
    * - ``dr4``
      - 0
      - 0
-     - Random reference and looped-back blocks, a quarter of them replaced by full-scale channelizer blocks
+     - Random reference and looped-back blocks, a quarter of them replaced by full-scale channelizer blocks.
+       Stream 2 reaches the front end at 1/8 of its level, and band 2 takes an image of stream 5 at 20000/65536
+       of its level, with a gain of 0.5
      - 0x00
    * - ``random``
      - 2
@@ -185,7 +187,13 @@ In ``dr3`` only lanes 1 and 6 can move because every other band has no reference
 image of the tone. Lane 1 stays at zero in its active taps, while its shadow taps move by a fraction of
 an LSB. In ``dr3alone``, in ``dark`` and in the
 lanes flagged by ``zero`` the shadow and active taps must equal the starting taps. In ``step7`` the
-shadow taps move by about 64, half a tap LSB, which only the seven fraction bits can hold. Because the run
+shadow taps move by about 64, half a tap LSB, which only the seven fraction bits can hold. In ``dr4`` band 2's
+image is about 2.4 times its direct path, so its tap 0 update at ``STEP`` 0 exceeds the shadow range: the scale
+shift eu - ew - STEP is +1 (+2 at ``TAPS`` 3), the real part is capped at 32768, and the imaginary part is the
+quotient shifted left without the cap. At ``TAPS`` 1 the imaginary part's shadow tap ends at 9480, inside the
+shadow range, so the left shift shows in its value. Every other case keeps the scale shift below zero.
+``model/vectors.py`` stops with an error if ``dr4`` no longer has both a capped and a left-shifted component with
+a scale shift above zero. Because the run
 start copies the active taps to the shadow taps, a shadow write without ``SWAP`` before the trigger must
 not change any expected value.
 

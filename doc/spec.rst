@@ -982,7 +982,9 @@ interface, reads vectors that the model generates, and keeps every run under
      - Bit-exact channelizer and update against the model for single
        iterations. It includes the full-scale blocks for bins 1, 3, 5 and 7,
        the alternating block for bin 4, ``STEP`` = 7 with a tap 64 LSB from its
-       target, and a shadow write without ``SWAP`` before a trigger.
+       target, an update beyond the shadow range at ``STEP`` = 0 (one part
+       capped, one shifted left), and a shadow write without ``SWAP`` before a
+       trigger.
    * - tone
      - A tone on stream 1 and random data on stream 6, with a front-end image
        on band 6 only. Lane 6's taps settle at the model's value, lane 1's stay

@@ -215,8 +215,12 @@ def band_ok(sums, k):
             and 32 * max(abs(gain[0]), abs(gain[1])) >= power)
 
 
-def update(shadow, sums, step, tap_count):
-    """One normalized update. Returns the new shadow taps and LOW_SIGNAL bits."""
+def update(shadow, sums, step, tap_count, trace=None):
+    """One normalized update. Returns the new shadow taps and LOW_SIGNAL bits.
+
+    trace, if a list, receives (band, tap, component, scale shift, quotient, magnitude) for each
+    component updated, where the scale shift is eu - ew - STEP and the quotient has 16 fraction bits.
+    """
     shadow = [[list(component) for component in lane] for lane in shadow]
     low_signal = 0
     for k in range(8):
@@ -259,6 +263,8 @@ def update(shadow, sums, step, tap_count):
             for c, x in enumerate((ur, ui)):
                 ratio = (abs(x) << 16) // w
                 magnitude = rne_magnitude(ratio, shift - 16)
+                if trace is not None:
+                    trace.append((k, t, c, shift - 16, ratio, magnitude))
                 q = -magnitude if x < 0 else magnitude
                 shadow[k][t][c] = saturate(shadow[k][t][c] - q, SHADOW_MIN, SHADOW_MAX)
     return shadow, low_signal
@@ -272,11 +278,11 @@ def run_start(active):
     return [[[c * 128 for c in tap] for tap in lane] for lane in active]
 
 
-def iteration(reference, loopback, shadow, step, tap_count):
+def iteration(reference, loopback, shadow, step, tap_count, trace=None):
     """Channelizer, sums and update of one captured iteration."""
     bands = channelizer(loopback)
     sums = correlation_sums(reference, bands, tap_count)
-    shadow, low_signal = update(shadow, sums, step, tap_count)
+    shadow, low_signal = update(shadow, sums, step, tap_count, trace)
     return shadow, swap(shadow), low_signal, sums
 
 

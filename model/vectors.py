@@ -16,6 +16,11 @@ BENCH_DELAY = 56
 MODEL_ITERATIONS = 200
 BENCH_ITERATIONS = cl.BUDGET_ITERATIONS + cl.STABLE_WINDOW
 
+DR4_WEAK_LANE = 2
+DR4_WEAK_BITS = 3
+DR4_WEAK_GAIN = (8192, 0)
+DR4_WEAK_IMAGE = (20000, 0)
+RANGE_CAP = 32768
 DR4_PATTERN = [(127, 0), (127, 127), (0, 127), (-128, 127),
                (-128, 0), (-128, -128), (0, -128), (127, -128)]
 
@@ -159,10 +164,18 @@ def random_images(rng, tap_count, scales=(6000, 2000, 1000)):
     return images
 
 
-def looped_blocks(samples, active, gains, images):
-    """Reference and loopback blocks of one aligned capture after LEAD_BLOCKS of history."""
+def looped_blocks(samples, active, gains, images, weak=None):
+    """Reference and loopback blocks of one aligned capture after LEAD_BLOCKS of history.
+
+    weak = (lane, bits) passes that lane's pre-filter output to the front end divided by 2**bits,
+    rounded half to even, in its direct path and in its image into the mirror band.
+    """
     outputs = iqp.prefilter(samples, active)
-    lb = iqp.loopback(outputs, gains, images)
+    driven = outputs.copy()
+    if weak is not None:
+        lane, bits = weak
+        driven[:, lane, :] = iqp.rne_shift(outputs[:, lane, :], bits)
+    lb = iqp.loopback(driven, gains, images)
     window = slice(cl.LEAD_BLOCKS, cl.LEAD_BLOCKS + iqp.BLOCKS)
     return samples[window], lb[window]
 
@@ -176,7 +189,13 @@ def openloop_case(name, rng, tap_count):
 
     if name == "dr4":
         step, offset = 0, 0
-        reference, lb = looped_blocks(cl.generate_streams(streams, rng, 0, count), active, gains, images)
+        # Band 2 takes an image of stream 5 about 2.4 times its own stream's level, so that its update
+        # at STEP 0 exceeds the shadow range: the scale shift is +1 (+2 at TAPS 3), one component is
+        # capped at 32768 and the other is shifted left without the cap.
+        gains[DR4_WEAK_LANE] = DR4_WEAK_GAIN
+        images[DR4_WEAK_LANE, 0] = DR4_WEAK_IMAGE
+        reference, lb = looped_blocks(cl.generate_streams(streams, rng, 0, count), active, gains, images,
+                                      weak=(DR4_WEAK_LANE, DR4_WEAK_BITS))
         patterns = channelizer_blocks(rng)[:48]
         chosen = np.nonzero(rng.random(iqp.BLOCKS) < 0.25)[0]
         lb[chosen] = patterns[rng.integers(0, len(patterns), size=chosen.size)]
@@ -219,10 +238,23 @@ def openloop_case(name, rng, tap_count):
         raise ValueError(name)
 
     start = [[list(map(int, tap)) for tap in lane] for lane in active]
-    shadow, result, low_signal, sums = iqp.iteration(reference, lb, iqp.run_start(start), step, tap_count)
+    trace = []
+    shadow, result, low_signal, sums = iqp.iteration(reference, lb, iqp.run_start(start), step, tap_count, trace)
     assert low_signal == expected_low, f"{name}: LOW_SIGNAL {low_signal:02x}, expected {expected_low:02x}"
+    if name == "dr4":
+        check_range_update(trace, tap_count)
     return {"step": step, "offset": offset, "start": start, "shadow": shadow, "active": result,
             "low_signal": low_signal, "sums": sums, "reference": reference, "lb": lb}
+
+
+def check_range_update(trace, tap_count):
+    """dr4 must take band DR4_WEAK_LANE's update above the shadow range, both capped and not."""
+    above = [(shift, magnitude) for band, tap, _, shift, _, magnitude in trace
+             if band == DR4_WEAK_LANE and tap == 0 and shift > 0]
+    capped = sum(magnitude == RANGE_CAP for _, magnitude in above)
+    shifted = sum(0 < magnitude < RANGE_CAP for _, magnitude in above)
+    assert capped and shifted, (f"dr4, TAPS = {tap_count}: band {DR4_WEAK_LANE} tap 0 has {capped} capped and "
+                                f"{shifted} left-shifted components with a scale shift above zero, needs one of each")
 
 
 def write_openloop(directory, rng, name, tap_count):
