@@ -83,3 +83,5 @@ run,stage,taps,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,hold_buffers,cl
 028,route,1,12.4,0.0,-7.4,0,0,12778,85864,,,,"extracted after the detailed route; hold -7.4 ps at FF, so the ECO repairs"
 028,eco,1,31.6,0.0,8.5,0,0,12792,86006,2394,1089,,"ECO as run 026: 21 resized cells legalized, route 1164 s, no Vt swap, shift session had nothing to repair"
 028,final,1,31.6,0.0,8.5,0,0,12792,86006,2394,1089,54.7,"sign-off: SIGNOFF PASS (record and release); hold +8.5 ps FF; clk insertion 316.0 ps and skew 53.4 ps at SS; IR 1.54%; power 54.7 mW"
+029,eco,1,31.6,0.0,8.5,0,0,12792,86006,2394,1089,,"as run 028: 21 resized cells legalized, route 1131 s, no Vt swap, shift session had nothing to repair"
+029,final,1,31.6,0.0,8.5,0,0,12792,86006,2394,1089,54.7,"sign-off at 8495d08 (dr4 vectors take band 2 beyond the shadow range): SIGNOFF PASS (record and release); every figure equals run 028"
