@@ -160,8 +160,9 @@ samples are needed. Then compare LOW_SIGNAL, every shadow tap and every active t
    * - ``dr3``
      - 1
      - 20
-     - Tone on stream 1, random stream 6, other streams zero, front-end image into band 6 only
-     - 0xBD
+     - Tone on stream 1, random stream 6, front-end image into band 6 only, and hand-built sums on
+       bands 0, 2 and 4 through streams 0, 2, 3, 4, 5 and 7
+     - 0xA8
    * - ``dr3alone``
      - 1
      - 20
@@ -183,16 +184,49 @@ samples are needed. Then compare LOW_SIGNAL, every shadow tap and every active t
      - Random reference, a front end whose tap 0 (re) needs +64 in every lane, starting taps zero
      - 0x00
 
-In ``dr3`` only lanes 1 and 6 can move because every other band has no reference power. Lane 6 takes the
-image of the tone. Lane 1 stays at zero in its active taps, while its shadow taps move by a fraction of
-an LSB. In ``dr3alone``, in ``dark`` and in the
+In ``dr3`` lane 6 takes the image of the tone. Lane 1 stays at zero in its active taps, while its shadow taps
+move by a fraction of an LSB. Bands 0, 2 and 4 carry hand-built sums that take the tap update to both ends of
+its scaling at ``STEP`` 1 (``range_bands`` in ``model/vectors.py``); bands 3, 5 and 7, whose loopback is
+silent, are flagged. The streams of these bands are zero outside the blocks named below, their loopback bands
+are otherwise zero, and every loopback value added is even, so the channelizer passes it exactly:
+
+- Band 0: stream 0 is 32 in blocks 2 to 257 and stream 7 is 10 in blocks 258 to 513; loopback band 0 is 4 and
+  2 in the same blocks. P_0 = 262,144, D_0 = 32,768, P_7 = 25,600, C_00 = 5,120 and B_00 = 0. The real part
+  has a scale shift of 0 and a quotient of 52,428, which is capped at 32768 and subtracted from a starting
+  shadow tap of +16,256, on the far side of zero: the tap saturates at -16,384, where a cap of 16384 or the
+  quotient's low 15 bits would leave it at -128 or -3,404. The imaginary part's quotient is 0.
+- Band 2: streams 2 and 5 in the same blocks and levels, loopback band 2 of 4 in blocks 2 to 257, -4 + 2j in
+  blocks 258 to 369 and -4 in blocks 370 to 513. The scale shift is +1. The real part is capped and added to
+  a starting shadow tap of -16,384, which saturates at +16,383; the imaginary part, shifted left to 22,936
+  without the cap, is subtracted from +16,256 and ends at -6,680.
+- Band 4: rows of stream 4, stream 3 and loopback band 4 in blocks 514 to 717 give P_4 = 19,999,
+  D_4 = 20,000, C_40 = 20,002 and B_40 = 20,001, each exact in 15 bits, so the numerator is -2. Stream 3 at
+  127 + 127j in blocks 2 to 257 makes P_3 = 8,278,055. The scale shift is -37 and the tap stays at zero; a
+  shift count of five bits would wrap to 5 and move it by 1,700.
+
+At ``TAPS`` 2 and 3 the later taps of bands 0 and 2 are updated in the same way, and those of band 4 have
+scale shifts of -22 and -21. ``model/vectors.py`` stops with an error unless, at every ``TAPS``, ``dr3`` has
+each of these with a shadow tap that another result would change: a quotient of 0 at a scale shift of 0 or
+more, a capped left shift from 32768 to 65535, an uncapped left shift from 16384 to 32767, a capped part
+subtracted and one added where a cap of 16384 would end short of saturation, and a scale shift below -31.
+
+No legal input reaches a scale shift of 16 or more. The band conditions give ``|D_k|`` >= ``P_k``/32 and
+``|D_k|`` >= 512, and with 8-bit references and 9-bit bands over 766 blocks ``|C_kt|``/``P_m`` is at most 87
+and ``|B_kt|``/``P_m`` at most 88, so ``|E_kt|`` < 2^11.5 and the update before the cap is below 2^27.5
+shadow LSBs. A scale shift of 16 therefore needs a quotient below 2^11.5 for the larger part, that is a
+product ``u`` below 2^10.5 in magnitude. Since ``d`` is at least 512, the numerator ``n`` is then at most 3
+at an exponent that the sums bound, and the update is at most 73 shadow LSBs, which puts the scale shift at
+5 or below. At a scale shift of exactly 0 a quotient above 32768 saturates every shadow tap whether it is
+capped or not, so the shadow taps cannot show which of the two is applied there.
+
+In ``dr3alone``, in ``dark`` and in the
 lanes flagged by ``zero`` the shadow and active taps must equal the starting taps. In ``step7`` the
 shadow taps move by about 64, half a tap LSB, which only the seven fraction bits can hold. In ``dr4`` band 2's
 image is about 2.4 times its direct path, so its tap 0 update at ``STEP`` 0 exceeds the shadow range: the scale
 shift eu - ew - STEP is +1 (+2 at ``TAPS`` 3), the real part is capped at 32768, and the imaginary part is the
 quotient shifted left without the cap. At ``TAPS`` 1 the imaginary part's shadow tap ends at 9480, inside the
-shadow range, so the left shift shows in its value. Every other case keeps the scale shift below zero.
-``model/vectors.py`` stops with an error if ``dr4`` no longer has both a capped and a left-shifted component with
+shadow range, so the left shift shows in its value. Apart from ``dr3`` and ``dr4``, every case keeps the scale
+shift from -15 to -4. ``model/vectors.py`` stops with an error if ``dr4`` no longer has both a capped and a left-shifted component with
 a scale shift above zero. Because the run
 start copies the active taps to the shadow taps, a shadow write without ``SWAP`` before the trigger must
 not change any expected value.

@@ -989,7 +989,12 @@ interface, reads vectors that the model generates, and keeps every run under
      - A tone on stream 1 and random data on stream 6, with a front-end image
        on band 6 only. Lane 6's taps settle at the model's value, lane 1's stay
        within one LSB of zero, and the silent bands are flagged
-       ``LOW_SIGNAL``.
+       ``LOW_SIGNAL``. The single iteration with the tone and stream 6 also
+       carries hand-built sums on bands 0, 2 and 4 that reach both ends of the
+       update's scaling: a capped quotient from 32768 to 65535, capped parts
+       applied on the far side of zero in both directions, an uncapped left
+       shift from 16384 to 32767, a zero quotient at a scale shift of 0, and a
+       scale shift of -37.
    * - abort
      - ``STOP`` before and during a capture, and valid drops inside and
        outside both capture windows.

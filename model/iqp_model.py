@@ -218,8 +218,9 @@ def band_ok(sums, k):
 def update(shadow, sums, step, tap_count, trace=None):
     """One normalized update. Returns the new shadow taps and LOW_SIGNAL bits.
 
-    trace, if a list, receives (band, tap, component, scale shift, quotient, magnitude) for each
-    component updated, where the scale shift is eu - ew - STEP and the quotient has 16 fraction bits.
+    trace, if a list, receives (band, tap, component, scale shift, quotient, magnitude, negative,
+    shadow before) for each component updated, where the scale shift is eu - ew - STEP, the quotient
+    has 16 fraction bits and negative is True when the magnitude is added to the shadow tap.
     """
     shadow = [[list(component) for component in lane] for lane in shadow]
     low_signal = 0
@@ -264,7 +265,7 @@ def update(shadow, sums, step, tap_count, trace=None):
                 ratio = (abs(x) << 16) // w
                 magnitude = rne_magnitude(ratio, shift - 16)
                 if trace is not None:
-                    trace.append((k, t, c, shift - 16, ratio, magnitude))
+                    trace.append((k, t, c, shift - 16, ratio, magnitude, x < 0, shadow[k][t][c]))
                 q = -magnitude if x < 0 else magnitude
                 shadow[k][t][c] = saturate(shadow[k][t][c] - q, SHADOW_MIN, SHADOW_MAX)
     return shadow, low_signal

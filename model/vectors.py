@@ -24,6 +24,17 @@ RANGE_CAP = 32768
 DR4_PATTERN = [(127, 0), (127, 127), (0, 127), (-128, 127),
                (-128, 0), (-128, -128), (0, -128), (127, -128)]
 
+# dr3 carries hand-built sums on its silent bands 0, 2 and 4 (mirrors 7, 5 and 3). Band values are even,
+# so the channelizer adds them exactly to what the tone's loopback leaves there, which is zero.
+RANGE_BLOCKS_A = range(2, 258)
+RANGE_BLOCKS_B = range(258, 514)
+RANGE_IMAGE_BLOCKS = 112
+RANGE_BAND4_FIRST = 514
+RANGE_BAND4_ROWS = [(10, 10, 10)] * 199 + [(9, 9, 10), (4, 5, 2), (1, 0, 2), (1, 0, 0), (0, 1, 2)]
+RANGE_MIRROR3 = (127, 127)
+RANGE_START = {0: (127, 0), 2: (-128, 127), 4: (0, 0)}
+RANGE_SHIFT_BITS = 5
+
 
 def pack(fields):
     """Pack (value, bits) pairs, least significant first, into one integer."""
@@ -180,6 +191,57 @@ def looped_blocks(samples, active, gains, images, weak=None):
     return samples[window], lb[window]
 
 
+def composite_pattern(value, band):
+    """Eight composite samples value * exp(2 pi i j band / 8) for an even band, which the channelizer
+    returns as band `band` alone."""
+    turn = {0: (1, 0), 2: (0, 1), 4: (-1, 0), 6: (0, -1)}[band]
+    samples = []
+    rotation = (1, 0)
+    for _ in range(8):
+        samples.append((value[0] * rotation[0] - value[1] * rotation[1],
+                        value[0] * rotation[1] + value[1] * rotation[0]))
+        rotation = (rotation[0] * turn[0] - rotation[1] * turn[1], rotation[0] * turn[1] + rotation[1] * turn[0])
+    return np.array(samples, dtype=np.int64)
+
+
+def range_bands(reference, lb, active):
+    """Add dr3's hand-built bands 0, 2 and 4 to silent streams and bands, in place.
+
+    Band 0: stream 0 = 32 in blocks A, stream 7 = 10 in blocks B, loopback band 0 = 4 in A and 2 in B.
+    P_0 = 262,144, D_0 = 32,768, P_7 = 25,600, C_00 = 5,120 and B_00 = 0, so at STEP 1 the real part has
+    a scale shift of 0 and a quotient of 52,428, capped at 32768, and the imaginary part a quotient of 0.
+    Band 2: streams 2 and 5 as streams 0 and 7, and a loopback of 4 in A and -4 in B, with +2j in B's first
+    RANGE_IMAGE_BLOCKS blocks: scale shift +1, the real part capped and added, the imaginary part shifted
+    left to 22,936 without the cap.
+    Band 4: rows (stream 4, stream 3, loopback band 4) give P_4 = 19,999, D_4 = 20,000, C_40 = 20,002
+    and B_40 = 20,001, each exact in 15 bits, so the numerator is -2, and stream 3 in blocks A gives
+    P_3 = 8,278,055: scale shift -37.
+    """
+    changed = (0, 2, 3, 4, 5, 7)
+    assert not reference[:, changed].any(), "range bands need silent streams 0, 2, 3, 4, 5 and 7"
+    before = iqp.channelizer(lb)
+    assert not before[:, (0, 2, 4)].any(), "range bands need silent loopback bands 0, 2 and 4"
+    added = np.zeros_like(lb)
+    for n in RANGE_BLOCKS_A:
+        reference[n, 0] = reference[n, 2] = (32, 0)
+        reference[n, 3] = RANGE_MIRROR3
+        added[n] += composite_pattern((4, 0), 0) + composite_pattern((4, 0), 2)
+    for i, n in enumerate(RANGE_BLOCKS_B):
+        reference[n, 7] = reference[n, 5] = (10, 0)
+        added[n] += composite_pattern((2, 0), 0)
+        added[n] += composite_pattern((-4, 2 if i < RANGE_IMAGE_BLOCKS else 0), 2)
+    for i, (own, mirror, band) in enumerate(RANGE_BAND4_ROWS):
+        n = RANGE_BAND4_FIRST + i
+        reference[n, 4] = (own, 0)
+        reference[n, 3] = (mirror, 0)
+        added[n] += composite_pattern((band, 0), 4)
+    lb += added
+    assert lb.min() >= -128 and lb.max() <= 127, "range bands take the loopback beyond 8 bits"
+    assert (iqp.channelizer(lb) == before + iqp.channelizer(added)).all(), "range bands do not add exactly"
+    for lane, tap in RANGE_START.items():
+        active[lane, :] = tap
+
+
 def openloop_case(name, rng, tap_count):
     count = cl.LEAD_BLOCKS + iqp.BLOCKS
     gains = cl.loop_gains(rng.uniform(0.12, 0.18, 8), rng.uniform(0, 360), int(rng.integers(8)))
@@ -215,7 +277,11 @@ def openloop_case(name, rng, tap_count):
         images = np.zeros((8, 3, 2), dtype=np.int64)
         images[6, :tap_count] = [(-4000, 2500), (1200, 900), (-500, 300)][:tap_count]
         reference, lb = looped_blocks(cl.generate_streams(streams, rng, 0, count), active, gains, images)
-        expected_low = 0xBD if name == "dr3" else 0xFF
+        expected_low = 0xFF
+        if name == "dr3":
+            reference, lb = reference.copy(), lb.copy()
+            range_bands(reference, lb, active)
+            expected_low = 0xA8
     elif name == "step7":
         step, offset = 7, 10
         streams = [cl.Stream(cl.RANDOM, 96) for _ in range(8)]
@@ -243,18 +309,50 @@ def openloop_case(name, rng, tap_count):
     assert low_signal == expected_low, f"{name}: LOW_SIGNAL {low_signal:02x}, expected {expected_low:02x}"
     if name == "dr4":
         check_range_update(trace, tap_count)
+    if name == "dr3":
+        check_range_bands(trace, tap_count)
     return {"step": step, "offset": offset, "start": start, "shadow": shadow, "active": result,
             "low_signal": low_signal, "sums": sums, "reference": reference, "lb": lb}
 
 
 def check_range_update(trace, tap_count):
     """dr4 must take band DR4_WEAK_LANE's update above the shadow range, both capped and not."""
-    above = [(shift, magnitude) for band, tap, _, shift, _, magnitude in trace
+    above = [(shift, magnitude) for band, tap, _, shift, _, magnitude, *_ in trace
              if band == DR4_WEAK_LANE and tap == 0 and shift > 0]
     capped = sum(magnitude == RANGE_CAP for _, magnitude in above)
     shifted = sum(0 < magnitude < RANGE_CAP for _, magnitude in above)
     assert capped and shifted, (f"dr4, TAPS = {tap_count}: band {DR4_WEAK_LANE} tap 0 has {capped} capped and "
                                 f"{shifted} left-shifted components with a scale shift above zero, needs one of each")
+
+
+def apply_update(shadow, magnitude, negative):
+    return iqp.saturate(shadow + magnitude if negative else shadow - magnitude, iqp.SHADOW_MIN, iqp.SHADOW_MAX)
+
+
+def check_range_bands(trace, tap_count):
+    """dr3 must reach each corner of the update's scaling where a different result shows in a shadow tap."""
+    shown = set()
+    for _, _, _, shift, quotient, magnitude, negative, before in trace:
+        after = apply_update(before, magnitude, negative)
+        if shift >= 0:
+            left = quotient << shift
+            if quotient == 0:
+                shown.add("a zero quotient at a scale shift of 0 or more")
+            if RANGE_CAP <= left < 2 * RANGE_CAP and apply_update(before, left - RANGE_CAP, negative) != after:
+                shown.add("a capped quotient from 32768 to 65535")
+            if RANGE_CAP // 2 <= left < RANGE_CAP and apply_update(before, RANGE_CAP, negative) != after:
+                shown.add("an uncapped quotient from 16384 to 32767")
+            if magnitude == RANGE_CAP and apply_update(before, RANGE_CAP // 2, negative) != after:
+                shown.add("a capped part added" if negative else "a capped part subtracted")
+        elif shift <= -(1 << RANGE_SHIFT_BITS):
+            wrapped = iqp.rne_shift(quotient, -shift % (1 << RANGE_SHIFT_BITS))
+            if apply_update(before, wrapped, negative) != after:
+                shown.add("a scale shift below -31")
+    needed = ["a zero quotient at a scale shift of 0 or more", "a capped quotient from 32768 to 65535",
+              "an uncapped quotient from 16384 to 32767", "a capped part added", "a capped part subtracted",
+              "a scale shift below -31"]
+    missing = [item for item in needed if item not in shown]
+    assert not missing, f"dr3, TAPS = {tap_count}: no shadow tap shows {'; '.join(missing)}"
 
 
 def write_openloop(directory, rng, name, tap_count):
