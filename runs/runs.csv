@@ -85,3 +85,5 @@ run,stage,taps,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,hold_buffers,cl
 028,final,1,31.6,0.0,8.5,0,0,12792,86006,2394,1089,54.7,"sign-off: SIGNOFF PASS (record and release); hold +8.5 ps FF; clk insertion 316.0 ps and skew 53.4 ps at SS; IR 1.54%; power 54.7 mW"
 029,eco,1,31.6,0.0,8.5,0,0,12792,86006,2394,1089,,"as run 028: 21 resized cells legalized, route 1131 s, no Vt swap, shift session had nothing to repair"
 029,final,1,31.6,0.0,8.5,0,0,12792,86006,2394,1089,54.7,"sign-off at 8495d08 (dr4 vectors take band 2 beyond the shadow range): SIGNOFF PASS (record and release); every figure equals run 028"
+030,eco,1,31.6,0.0,8.5,0,0,12792,86006,2394,1089,,"as run 029: 21 resized cells legalized, route 1195 s, no Vt swap, shift session had nothing to repair"
+030,final,1,31.6,0.0,8.5,0,0,12792,86006,2394,1089,54.7,"sign-off at aa2a39a (dr3 vectors reach both ends of the tap update's scaling): SIGNOFF PASS (record and release); every figure equals run 029"

@@ -10,25 +10,31 @@ It is hardened as one flat ASAP7 block, `abomey_iqp`, at 1.0 GHz, with `TAPS` = 
 
 <img src="doc/images/abomey_iqp_layout.png" alt="Placed cells by unit" width="260">
 
-The picture shows the placed cells of the final database of run 029, coloured by top-level unit, with the six SRAMs
+The picture shows the placed cells of the final database of run 030, coloured by top-level unit, with the six SRAMs
 (R reference, L loopback) along the south edge, the pin groups on each edge and the planned bands as dashed lines.
 It was drawn by `scripts/layout_cells.py` and `scripts/layout_picture.py` (`make picture`).
 
 ## Status
 
-Release **1.3** is closed at commit `8495d08` by run 029: `make signoff` run end to end on a clean checkout of
+Release **1.4** is closed at commit `aa2a39a` by run 030: `make signoff` run end to end on a clean checkout of
 that commit, beside the specification's lock. Its whole `signoff run --record` gave SIGNOFF PASS, with 28 checks
 passed (`lock` among them) and six not applicable (frozen, antenna, rebuilt, levels, faults, record), the project's
 own checks passed (scan flush, four-state check, floorplan check, view readback, census), and the `signoff run
---release` that follows gave SIGNOFF PASS with 29 checks passed, `record` among them. The whole target took 113
-minutes. runs/029-release-1.3-signoff.rst records the run.
+--release` that follows gave SIGNOFF PASS with 29 checks passed, `record` among them. The whole target took
+126 minutes. runs/030-release-1.4-signoff.rst records the run.
 
-Release 1.3 changes the bench vectors only, and keeps the RTL, the testbench, the constraints, the flow and every
-target of 1.2. The `dr4` open-loop case now takes band 2's update beyond the shadow range at `STEP` 0: the scale
-shift of its tap 0 is +1 (+2 at `TAPS` 3), one part is capped at 32768 and the other is shifted left without the
-cap (doc/model.rst, Open-loop adaptation). No committed case reached a scale shift of zero or above before, so a
-right shift in place of the update's left shift passed every run; with the new vectors the adapt and offset runs
-fail on it. The layout repeated run 028 to the cell and to 0.1 ps, and every sign-off figure equals run 028's.
+Release 1.4 changes the bench vectors only, and keeps the RTL, the testbench, the constraints, the flow and every
+target of 1.3. The `dr3` open-loop case now carries hand-built sums on its silent bands 0, 2 and 4 that take the
+tap update to both ends of its scaling at `STEP` 1: a quotient from 32768 to 65535 that is capped, capped parts
+applied on the far side of zero in both directions, an uncapped left shift above 16384, a zero quotient at a scale
+shift of 0, and a scale shift of -37 (doc/model.rst, Open-loop adaptation). Faults in the cap's threshold, in its
+value, in the zero-quotient result and in the limit of the right-shift count now fail the offset and tone runs,
+and line coverage of the RTL rose from 99.264% to 99.509%. The layout repeated run 029 to the cell and to 0.1 ps,
+and every sign-off figure equals run 029's.
+
+Release **1.3**, commit `8495d08`, is signed off by run 029 (`make signoff` on a clean checkout; runs/029). It
+changed the bench vectors only: the `dr4` case takes band 2's update beyond the shadow range at `STEP` 0, so that
+a right shift in place of the update's left shift fails the adapt and offset runs.
 
 Release **1.2**, commit `9541c4b`, is signed off by run 028 (`make signoff` on a clean checkout; runs/028). Two
 further DRC draws on its GDS (`--seed 2` and `--seed 3`) were clean as well.
@@ -59,7 +65,7 @@ Open:
 - Placed cells are 81,262 against the first plan of 51,000 (`placed_cells` in signoff/pending). The plan is now
   about 82,000, because the 40-bit correlators of the adaptation engine take about 51,000 cells on their own.
 - The ECO cannot route incrementally in detail. It keeps the global routes but destroys every signal wire and
-  routes the whole design in detail (1,131 s in run 029, 1,164 s in run 028; 1,559 s in run 024, on another machine). That route
+  routes the whole design in detail (1,195 s in run 030, 1,131 s in run 029; 1,559 s in run 024, on another machine). That route
   moved the worst setup slack after the ECO's repair by +0.8, -5.8 and -13.8 ps in runs 020 to 022; the threshold-voltage ECO after it restores the margin. A
   trial on run 022 that kept the untouched wires reached 1.36 million markers at 60% of the router's first pass
   and was stopped (runs/022).
@@ -84,6 +90,7 @@ Open:
 | 1.2 build (no sign-off) | `ef45379` | 026 | +31.6 ps | +8.5 ps | 86,006 | 2,394 | 1,089 and 628 | skew 53.4 ps | 54.7 mW |
 | **1.2** | `9541c4b` | 028 | +31.6 ps | +8.5 ps | 86,006 | 2,394 | 1,089 and 628 | 316.0 and 53.4 ps | 54.7 mW |
 | **1.3** | `8495d08` | 029 | +31.6 ps | +8.5 ps | 86,006 | 2,394 | 1,089 and 628 | 316.0 and 53.4 ps | 54.7 mW |
+| **1.4** | `aa2a39a` | 030 | +31.6 ps | +8.5 ps | 86,006 | 2,394 | 1,089 and 628 | 316.0 and 53.4 ps | 54.7 mW |
 
 Each build comes from its own commit with `make signoff` on a clean checkout, the installed tools and the ASAP7
 platform. At `d5ae43c` the target stops at the scan flush, whose gate models came with commit `0daa765`. Release
@@ -98,41 +105,41 @@ route stage with the ECO fix and is not a sign-off (runs/026).
 
 | Target | Specification or goal | Measured | Run | State |
 |---|---|---|---|---|
-| Hold buffers, scan-link buffers included (1.1 goal) | at most 4,500 | 2,394 (2,299 in 1.1, 8,959 in 1.0) | `make census`, run 029 | met |
-| Routed cells, no fill or taps (1.1 goal) | at most 89,000 | 86,006 (85,771 in 1.1, 93,801 in 1.0) | `make census`, signoff `size`, run 029 | met |
-| `clk` insertion at SS (1.1 goal) | at most 320 ps | 316.0 ps (302.3 in 1.1, 382.8 in 1.0) | signoff `clocks`, run 029 | met |
-| `clk` skew at SS (1.1 goal) | at most 60 ps | 53.4 ps (55.2 in 1.1, 88.9 in 1.0) | signoff `clocks`, run 029 | met |
-| Power on the workload (1.1 goal) | at most 66.4 mW | 54.7 mW (54.5 in 1.1, 69.9 in 1.0) | signoff `power`, run 029 | met |
-| Setup WNS at SS (1.1 goal) | +20 ps or better | +31.6 ps (+31.4 in 1.1, +27.3 in 1.0) | signoff `slack`, run 029 | met |
-| Throughput | 8 samples per clock | 8.000 | signoff `bench`, run 029 | met |
-| Latency, every stream | at most 7 clocks, constant | 7 | signoff `bench`, run 029 | met |
-| Iteration, trigger to swap at OFFSET 63 | at most 1,700 clocks | 1,339 | signoff `bench`, run 029 | met |
-| Taps settled against the model, RTL | within 40,000 clocks | 17,323 | signoff `bench`, run 029 | met |
-| Bench runs on RTL, synthesized and final netlists | all pass | all pass | signoff `bench`, `gatesim`, run 029 | met |
-| Mutants, coverage | as the limits | pass | signoff `mutants`, `coverage`, run 029 | met |
-| Equivalence, crossings, structure | proved, listed | pass | signoff `equiv`, `rtl`, `crossings`, `structure`, run 029 | met |
-| Setup, every mode and corner | 0 ps | +31.6 ps at SS in func | signoff `slack`, run 029 | met |
-| Hold, every mode and corner | 0 ps | +8.5 ps at FF in func and in shift | signoff `slack`, run 029 | met |
-| Port registers within 5% of the period of the mean arrival | 50 ps | 23.6 ps | signoff `clocks`, run 029 | met |
-| Clock-pin slew at TT | at most 60 ps | 36.1 ps | signoff `clocks`, run 029 | met |
-| Router violations, opens, shorts | none | none | signoff `routing`, run 029 | met |
-| DRC | clean | clean in the sign-off draw of run 029, and in two further draws (`--seed 2`, `--seed 3`) on the GDS of run 028 | signoff `drc`, runs 029 and 028 | met |
-| LVS | every pin on its net | pass | signoff `lvs`, run 029 | met |
-| Static IR drop | within 3% per rail | 1.54% at 54.7 mW on the workload (estimate, SRAM power from its model) | signoff `ir`, `power`, run 029 | met |
-| Die area | at most 37,315.2 um2 | 37,315 um2 | signoff `goals`, run 029 | met |
-| Placed cells | about 51,000 (first plan) | 81,262 before the tree, 86,006 routed | flow run 029 | missed |
-| Routed cells | at most 102,000 | 86,006 | signoff `size`, run 029 | met |
-| Pre-filter flop fanout after routing | at most 24 loads | 11 | `make check-final`, run 029 | met |
-| SLVT share | at most 32% of cells | 0.1% | `make check-final`, run 029 | met |
-| Outline and utilization | 1.6:1, 54% at floorplan | 1.6001, 53.97%; 59.9% routed | `make check-final`, signoff `goals`, run 029 | met |
-| Scan flush through 16 chains, every flop at its place | every chain and flop | 16 chains pass | `make scan-flush`, run 029 | met |
-| No control output unknown after reset, RTL and synthesized netlist | every output known | pass | `make reset-xcheck`, run 029 | met |
-| Hand-off views read back | LEF, Liberty at SS and FF, port timing | pass | `make views-readback`, run 029 | met |
-| Taps settled against the model, routed netlist | within 40,000 clocks | 15,991 to 21,319 over four starts | signoff `gatesim`, run 029 | met |
+| Hold buffers, scan-link buffers included (1.1 goal) | at most 4,500 | 2,394 (2,299 in 1.1, 8,959 in 1.0) | `make census`, run 030 | met |
+| Routed cells, no fill or taps (1.1 goal) | at most 89,000 | 86,006 (85,771 in 1.1, 93,801 in 1.0) | `make census`, signoff `size`, run 030 | met |
+| `clk` insertion at SS (1.1 goal) | at most 320 ps | 316.0 ps (302.3 in 1.1, 382.8 in 1.0) | signoff `clocks`, run 030 | met |
+| `clk` skew at SS (1.1 goal) | at most 60 ps | 53.4 ps (55.2 in 1.1, 88.9 in 1.0) | signoff `clocks`, run 030 | met |
+| Power on the workload (1.1 goal) | at most 66.4 mW | 54.7 mW (54.5 in 1.1, 69.9 in 1.0) | signoff `power`, run 030 | met |
+| Setup WNS at SS (1.1 goal) | +20 ps or better | +31.6 ps (+31.4 in 1.1, +27.3 in 1.0) | signoff `slack`, run 030 | met |
+| Throughput | 8 samples per clock | 8.000 | signoff `bench`, run 030 | met |
+| Latency, every stream | at most 7 clocks, constant | 7 | signoff `bench`, run 030 | met |
+| Iteration, trigger to swap at OFFSET 63 | at most 1,700 clocks | 1,339 | signoff `bench`, run 030 | met |
+| Taps settled against the model, RTL | within 40,000 clocks | 17,323 | signoff `bench`, run 030 | met |
+| Bench runs on RTL, synthesized and final netlists | all pass | all pass | signoff `bench`, `gatesim`, run 030 | met |
+| Mutants, coverage | as the limits | pass | signoff `mutants`, `coverage`, run 030 | met |
+| Equivalence, crossings, structure | proved, listed | pass | signoff `equiv`, `rtl`, `crossings`, `structure`, run 030 | met |
+| Setup, every mode and corner | 0 ps | +31.6 ps at SS in func | signoff `slack`, run 030 | met |
+| Hold, every mode and corner | 0 ps | +8.5 ps at FF in func and in shift | signoff `slack`, run 030 | met |
+| Port registers within 5% of the period of the mean arrival | 50 ps | 23.6 ps | signoff `clocks`, run 030 | met |
+| Clock-pin slew at TT | at most 60 ps | 36.1 ps | signoff `clocks`, run 030 | met |
+| Router violations, opens, shorts | none | none | signoff `routing`, run 030 | met |
+| DRC | clean | clean in the sign-off draw of run 030, and in two further draws (`--seed 2`, `--seed 3`) on the GDS of run 028 | signoff `drc`, runs 030 and 028 | met |
+| LVS | every pin on its net | pass | signoff `lvs`, run 030 | met |
+| Static IR drop | within 3% per rail | 1.54% at 54.7 mW on the workload (estimate, SRAM power from its model) | signoff `ir`, `power`, run 030 | met |
+| Die area | at most 37,315.2 um2 | 37,315 um2 | signoff `goals`, run 030 | met |
+| Placed cells | about 51,000 (first plan) | 81,262 before the tree, 86,006 routed | flow run 030 | missed |
+| Routed cells | at most 102,000 | 86,006 | signoff `size`, run 030 | met |
+| Pre-filter flop fanout after routing | at most 24 loads | 11 | `make check-final`, run 030 | met |
+| SLVT share | at most 32% of cells | 0.1% | `make check-final`, run 030 | met |
+| Outline and utilization | 1.6:1, 54% at floorplan | 1.6001, 53.97%; 59.9% routed | `make check-final`, signoff `goals`, run 030 | met |
+| Scan flush through 16 chains, every flop at its place | every chain and flop | 16 chains pass | `make scan-flush`, run 030 | met |
+| No control output unknown after reset, RTL and synthesized netlist | every output known | pass | `make reset-xcheck`, run 030 | met |
+| Hand-off views read back | LEF, Liberty at SS and FF, port timing | pass | `make views-readback`, run 030 | met |
+| Taps settled against the model, routed netlist | within 40,000 clocks | 15,991 to 21,319 over four starts | signoff `gatesim`, run 030 | met |
 
-The figures come from run 029, `make signoff` on a clean checkout of commit `8495d08`: the sign-off figures from
+The figures come from run 030, `make signoff` on a clean checkout of commit `aa2a39a`: the sign-off figures from
 its whole `signoff run --record`, and the others from the project's own checks on the same final database. Each
-equals the figure of run 028 (commit `9541c4b`), whose layout run 029 repeated. The
+equals the figure of runs 028 and 029 (commits `9541c4b` and `8495d08`), whose layout run 030 repeated. The
 `clk` insertion and skew are the mean and the spread of the register arrivals at SS, as the `clocks` check reports
 them. The bench figures do not depend on the layout and equal those of 1.0.
 
@@ -145,7 +152,7 @@ of run 014). Once for power: each SRAM wrapper clocks its macro through a clock 
 `ce_in` (the power report of run 020; commit `2f674a0`). Once for a crossing fault: the run settings are copied
 without reset at the trigger (17 flops, commit `8d60f6c`). The RTL now stands at the content of commit `8d60f6c`,
 with `TAPS` = 1. The bench, coverage, mutants and equivalence ran again after each change (runs 016, 017, 021 and
-028), and after the bench vectors changed at `8495d08` (run 029).
+028), and after the bench vectors changed at `8495d08` (run 029) and at `aa2a39a` (run 030).
 
 | Figure | Value | Run |
 |---|---|---|
